@@ -19,10 +19,13 @@ SYNTH_INPUTS        = $(wildcard rtl/*.v) flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS    = $(DESIGN_CONFIG) flow/sdc/douro_iommu.sdc flow/macros.tcl flow/scan_replace.tcl flow/pdn.tcl flow/ir_estimate.tcl flow/power_sources.tcl
 GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/pins.tcl
 PLACE_INPUTS        = flow/report_place.tcl
+CTS_INPUTS          = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS          = flow/grt_pre.tcl
+FINAL_INPUTS        = flow/final_pre.tcl
 
-.PHONY: all synth floorplan global_place place power-sources ci-place ci-early check-floorplan test-check-floorplan test-ci-checks image clean
+.PHONY: all synth floorplan global_place place cts grt route final gds signoff power-sources ci-place ci-early check-floorplan test-check-floorplan test-ci-checks image clean
 
-all: place
+all: gds
 
 # FLOW STAGES
 synth:
@@ -43,6 +46,40 @@ place: global_place
 	$(STAGE) place "$(PLACE_INPUTS)" $(RESULTS)/3_place.odb \
 		"$$ORFS_MAKE do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
 	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_place.odb CHECK_ARGS=--cells
+
+cts: place
+	$(STAGE) cts "$(CTS_INPUTS)" $(RESULTS)/4_cts.odb \
+		"$$ORFS_MAKE do-4_1_cts do-4_cts"
+
+grt: cts
+	$(STAGE) grt "$(GRT_INPUTS)" $(RESULTS)/5_1_grt.odb \
+		"$$ORFS_MAKE do-5_1_grt"
+
+route: grt
+	$(STAGE) route "" $(RESULTS)/5_route.odb \
+		"$$ORFS_MAKE do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+final: route
+	$(STAGE) final "$(FINAL_INPUTS)" $(RESULTS)/6_final.odb \
+		"$$ORFS_MAKE do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report"
+
+gds: final
+	$(STAGE) gds "" $(RESULTS)/6_final.gds \
+		"$$ORFS_MAKE do-gds"
+
+# SIGN-OFF
+# The command's own checks in both modes at every corner, then the project's scripts for what it
+# doesn't measure. Every step runs even when an earlier one fails; make fails if any did.
+SIGNOFF_OUT = $(BUILD)/signoff/douro_iommu
+SIGNOFF_JOBS = 8
+
+signoff: gds
+	@failed=0; \
+	signoff run signoff/douro_iommu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed=1; \
+	checks/scan_shift/run.sh $(RESULTS)/6_final.v || failed=1; \
+	checks/xprop/run.sh || failed=1; \
+	checks/timing_targets.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed=1; \
+	exit $$failed
 
 # CI FLOW
 # Through global placement, then the setup, constraint, macro and supply checks and the floorplan check.

@@ -87,8 +87,10 @@ if {[info exists ::env(TARGETS_SPEF)] && $::env(TARGETS_SPEF) ne ""} {
     stop "missing layer RC file $rc"
   }
   source $rc
+  # The flow routes clock nets on M5 to M7, so the estimate takes M5 for them.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on M5"
 }
 
 set clock [sta::find_clock $clock_name]

@@ -21,6 +21,11 @@ export IR_PAD_SIZE         = 16
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 
+# TIMING REPAIR
+# Repair at the floorplan and after the tree aims 10 ps past zero, since global routing and
+# extraction move the slack.
+export SETUP_SLACK_MARGIN = 10
+
 # PLACEMENT
 export PLACE_DENSITY                 = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -33,3 +38,8 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/report_place.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# LATER STAGES
+# Settings that only the clock tree and later stages read, kept apart so that a change reruns
+# only those stages.
+include $(FLOW_DIR)/backend.mk

@@ -610,16 +610,53 @@ Page requests
 
 ``rp_prq_ready`` is high whenever the core domain is out of reset, and every
 request offered is taken. A request is stored in the on-chip queue of 128
-entries when there is room and ``CONTROL.PRE`` = 1. Otherwise it is dropped,
-``STATUS.PRO`` is set, and if its L bit is set an automatic page group
-response with code 0 (success) is queued for ``rp_ats_inv_``. Up to four
-automatic responses wait for the port, and a response that finds those four
-full is lost. ``STATUS.PRO`` covers that loss too.
+entries when there is room and ``CONTROL.PRE`` = 1. Otherwise it is dropped
+and ``STATUS.PRO`` is set. A dropped request with its L bit set is answered
+with an automatic page group response with code 0 (success) on
+``rp_ats_inv_``:
 
-The queue drains in order to the queue in memory with one write outstanding,
-also while ``CONTROL.PRE`` is 0. The head entry is written to ``PQ_BASE`` +
-``PQ_TAIL`` x 16 whenever the queue in memory is not full, and ``PQ_TAIL``
-advances on the write's OKAY or EXOKAY response.
+* If ``CONTROL.PRE`` is 0 and the on-chip queue has room, the response is
+  held in an on-chip entry, in arrival order with the stored requests.
+* If the on-chip queue is full, the response goes to an overflow queue of
+  four. A response that finds those four full is lost, and ``STATUS.PRO``
+  covers that loss too.
+
+The queue drains in order with one entry in progress, also while
+``CONTROL.PRE`` is 0. A stored request at the head is written to ``PQ_BASE``
++ ``PQ_TAIL`` x 16 whenever the queue in memory is not full, and ``PQ_TAIL``
+advances on the write's OKAY or EXOKAY response. A held response at the head
+is sent on ``rp_ats_inv_`` and needs no room in memory. It leaves only after
+every request stored before it has been written, so it can wait for software
+to make room in the queue in memory.
+
+Page request allocation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Software grants each function behind the root port an outstanding page
+request allocation (the PRI capability's Outstanding Page Request
+Allocation). The allocations of all functions must add up to at most 128.
+With that total, a function that keeps to its allocation never finds the
+on-chip queue full, none of its requests is dropped while ``CONTROL.PRE`` = 1,
+and none of its automatic responses is lost. The reasoning is as follows:
+
+* A request is outstanding from when the function sends it until the function
+  receives the page group response of its group, so at most 128 requests are
+  outstanding at any time.
+* Every on-chip entry belongs to an outstanding request. A stored request
+  leaves the queue when it is written to memory, and software must answer a
+  group only after it has read the group's last request from memory. A held
+  response leaves the queue before it is sent.
+* Entries leave in order. A held response therefore leaves only after the
+  stored requests of its own group, so no function is answered while a
+  request of the answered group still holds an entry. Dropped requests without
+  the L bit take no entry.
+* The on-chip queue therefore never holds more entries than there are
+  outstanding requests, also while the queue in memory is full or
+  ``CONTROL.PRE`` is 0.
+
+A function that exceeds its allocation can fill the on-chip queue. Requests
+that arrive while it is full, from any function, are dropped, and their
+automatic responses go to the overflow queue of four, where they can be lost.
 
 Device messages
 ---------------
@@ -919,7 +956,11 @@ Queue sizes
      - The same as the invalidation queue, in entries of 16 bytes
    * - on-chip page request queue
      - 128 requests
-   * - automatic page group responses waiting
+   * - total page request allocation of the functions behind the root port
+     - at most 128 (see `Page request allocation`_)
+   * - automatic page group responses held
+     - in the on-chip page request queue, within its 128 entries
+   * - automatic page group responses in the overflow queue
      - 4
    * - miss queue (``CAP`` bits 8:4)
      - 16 misses
@@ -1072,8 +1113,8 @@ Device invalidations and ITAGs
 A device-TLB descriptor whose ITAG is still outstanding waits for that ITAG's
 completion, and the descriptors behind it wait too. Automatic page group
 responses are sent only between descriptor messages, so they wait as well.
-While they wait, further automatic responses beyond four are lost and
-reported by ``STATUS.PRO``.
+Held responses wait in the on-chip page request queue and are not lost under
+the allocation given in `Page request allocation`_.
 
 Fabric requests from two sources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1086,8 +1127,10 @@ Page request queue full
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When the queue in memory is full, the drain waits and the on-chip queue
-fills. When the on-chip queue is full, new requests are dropped as given in
-`Page requests`_, and ``rp_prq_ready`` stays high throughout.
+fills. A held automatic response behind a waiting request waits too. When the
+on-chip queue is full, new requests are dropped as given in `Page requests`_,
+and ``rp_prq_ready`` stays high throughout. Within the total allocation the
+on-chip queue does not fill.
 
 Registers and hardware
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1111,15 +1154,23 @@ are. The root port and the fabric's port are reset with it.
 From the first ``core_clk`` edge after ``core_rst_n`` falls, every core-domain
 output holds its reset value. Valids and readies are low, and ``rp_wr_epoch``
 and the data outputs are 0. No transfer takes place at that edge or later
-while the reset lasts. ``core_clk`` must run during the reset, and
+while the reset lasts. The fall reaches the core flops without a clock, so an
+edge that follows it too closely can still take the old state, and the reset
+then holds from the next edge. ``core_clk`` must run during the reset, and
 ``core_rst_n`` must stay low for at least 4 ``core_clk`` edges. ``cfg_rst_n`` likewise stays low for at
 least 4 ``cfg_clk`` edges.
 
-While the core domain is in reset, ``cfg_port`` keeps ``cfg_ack`` low and
-holds any access that has not been acknowledged. The held access is performed
-after the core domain leaves reset, on the reset register values. If
-``cfg_ack`` is already high when the reset arrives, the access is complete and
-the handshake ends in the usual way.
+``cfg_port`` sees the core reset through a reset synchronizer and two more
+``cfg_clk`` flops. Let edge C1 be the first ``cfg_clk`` edge after
+``core_rst_n`` falls. From edge C3 until the core domain is out of reset,
+``cfg_port`` keeps ``cfg_ack`` low and holds any access that has not been
+acknowledged. At C1 and C2 ``cfg_ack`` can still rise, but only for an access
+that the core domain performed before its reset, and ``cfg_rdata`` then
+carries that access's read data. The held access is performed after the core
+domain leaves reset, on the reset register values. If ``cfg_ack`` is already
+high when the reset arrives, the access is complete and the handshake ends in
+the usual way. The register file enters and leaves reset two ``core_clk``
+edges after the rest of the core domain.
 
 Cfg domain alone
 ~~~~~~~~~~~~~~~~
@@ -1165,8 +1216,9 @@ working edge is R + 2.
    * - ``axi_rready``, ``axi_bready``
      - High after edge R + 2. No read or write is outstanding.
    * - ``cfg_ack``
-     - Stays low until a held or new access has been performed in the core
-       domain
+     - Rises no earlier than ``cfg_clk`` edge F + 4, where F is the first
+       ``cfg_clk`` edge that samples ``core_rst_n`` high. Stays low until a
+       held or new access has been performed in the core domain.
 
 After ``cfg_rst_n`` ends, ``cfg_port`` serves a request from the first
 ``cfg_clk`` edge at which it is out of reset. A ``cfg_req`` raised earlier is

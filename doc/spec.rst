@@ -373,6 +373,12 @@ made only when no fresh leader matches, or in a cycle in which ``inv_count``
 changes and every older leader turns stale. At most one fresh leader therefore
 matches a key, and the join needs no priority among matches.
 
+A leader is judged fresh by its own stale bit in the cycle of the join. The
+bit is set at the end of every bump cycle, and it covers the leader while it
+waits, in its start state, with its completion in the pick or completion
+register, and after it has answered. A new miss therefore never joins a walk
+that began before the latest bump.
+
 The leader answers first and alone carries ``cpl_fill``, and its followers
 answer after it. ``cpl_fill`` is set for a walk that translated, is not stale
 and is not a pass-through, and a change of ``inv_count`` while the completion
@@ -401,10 +407,19 @@ Walk cache
 The walk cache keeps second-stage, first-stage and PASID-table entries as
 separate kinds, keyed on the kind and host address bits 47:3, one entry a
 word. Four banks of 256 sets are chosen by an XOR-fold hash, and a colliding
-fill overwrites. Only present entries are cached. One fill waits in a register
-until its bank is not probed. A new fill is dropped while one waits, a bump
-clears the waiting one, and no fill is written in the ``wc_flush`` cycle
-(finding F2 below).
+fill overwrites. Only present entries are cached.
+
+The 1,024 valid bits are read in the probe cycle. The walker folds the hash
+from each walk context's own registers, and the probe register takes the
+hash of the granted context with the key, together with two 32-bit one-hot
+vectors of hash bits 9:5 and 4:0. These select the valid bit through an
+AND-OR tree, so no hash or decode stands in front of the read, and the probe
+keeps its three cycles. A fill registers its hash with its key in the same
+way.
+
+One fill waits in a register until its bank is not probed. A new fill is
+dropped while one waits, a bump clears the waiting one, and no fill is
+written in the ``wc_flush`` cycle (finding F2 below).
 
 The walker offers context fills only for present entries read by fresh walks.
 One fill waits for its slots, a second is dropped, and a bump withdraws the
@@ -418,11 +433,15 @@ whose test enable is ``scan_en``. For a walk or context read, the next cycle
 selects the 128 bits that the read was issued for, by a quarter table that
 covers IDs 0 to 11. For an invalidation-queue read, the four 128-bit
 descriptors of the line go west on four consecutive cycles while
-``axi_rready`` is held low. Only the selected 128 bits, the ID and RRESP travel
-west, and they are registered again before the walker and ``inv_seq``. A read
-answered with SLVERR or DECERR ends the walk as a translation fault and caches
-nothing. On a descriptor fetch it stops the invalidation queue with an error
-status.
+``axi_rready`` is held low. The next value of ``axi_rready`` is decoded from
+``axi_rvalid`` and ``axi_rid`` in the cycle in which the line is taken, not
+from the registered ID. A beat that follows the line in the next cycle is
+therefore held by the fabric and cannot overwrite the R register before the
+line's last descriptor has been selected. Only the selected 128 bits, the ID
+and RRESP travel west, and they are registered again before the walker and
+``inv_seq``. A read answered with SLVERR or DECERR ends the walk as a
+translation fault and caches nothing. On a descriptor fetch it stops the
+invalidation queue with an error status.
 
 AR requests come from the walker (walk, context and PASID-entry reads) and
 from the invalidation queue fetch. AW and W come from the page request drain
@@ -443,8 +462,21 @@ Otherwise it is dropped and ``STATUS.PRO`` is set, and if it is the last of its
 group the block answers it with an automatic page group response on
 ``rp_ats_inv_``. The automatic response carries code 0 (success). The device
 then retries its translation, faults again and sends a new page request,
-which finds room once software has drained the queue. Up to four automatic
-responses wait for the port.
+which finds room once software has drained the queue.
+
+A last request dropped while ``CONTROL.PRE`` is clear is written into the
+on-chip queue like a stored request, and a flag flop of its entry marks it as a
+held response. When the drain reaches it, the entry goes to ``inv_seq`` as an
+automatic response instead of to memory, and it needs no room in the queue in
+memory. Entries leave in order, so a held response leaves only after the
+requests stored before it. Under the total page request allocation of 128
+given in the interface notes, the on-chip queue is then never full for a
+device that keeps to its allocation, and no automatic response is lost. A last
+request that finds the on-chip queue full is answered from an overflow queue of
+four entries in flops, and a response that finds that queue full is lost. Only
+devices beyond their allocation reach the overflow queue. A held response at
+the drain goes to ``inv_seq`` ahead of the overflow queue, so that the drain to
+memory moves on.
 
 Stores have the two macros in every cycle they need them, and a drain read
 takes a free cycle. The drain keeps one write outstanding and frees the entry
@@ -475,12 +507,33 @@ Every lookup takes the count at L1. A walk whose stamp is older than the
 latest bump still responds but never fills any cache. The second bump also
 makes stale the walks that started during the scan.
 
+Fills are not held off while the steps run. A walk that is still fresh
+between the two bumps belongs to a lookup made after the first bump, which
+comes after software changed the tables, and from that bump on the walk
+cache holds only fills of such walks. Everything it caches is therefore read
+from the new tables. A lookup that takes its slot before the last step has a
+stamp older than the second bump, so its walk fills nothing even where it
+read an entry that the step clears later, such as a context that a context
+step removes after the lookup read it. The walk cache itself is cleared
+whole at the first bump and is not scanned.
+
 A device-TLB descriptor sends an ATS invalidation on ``rp_ats_inv_`` and is
 done once the message is in the output buffer. ITAGs are handed out in
 rotation over 32, and a descriptor waits until the ITAG at the counter is
 free. Completion bits of ITAGs that are not outstanding are ignored. A page
 group response descriptor is done when its message is in the output buffer.
 Automatic page group responses are sent between descriptor messages.
+
+A device-TLB descriptor does not wait for older lookups or stale walks, only
+for the descriptors ahead of it. By then every cache invalidation queued
+before it has made its second bump, so a request accepted after the ATS
+invalidation has left sees every clear, never joins a stale leader and
+finds only fills of fresh walks in the walk cache. It is answered from the
+new tables. A request accepted earlier may still be answered from the old
+tables after the ATS invalidation, and even after the device's completion.
+The device had that request outstanding when the invalidation arrived, so it
+discards the result, as the interface notes require. Only a wait holds for
+such lookups and walks.
 
 A wait descriptor completes in this order:
 
@@ -749,10 +802,42 @@ fabric's port, as an AXI4 interface requires. A core reset drops all work in
 flight on both sides, and requests accepted before it get no response.
 ``cfg_rst_n`` resets only ``cfg_port``. The register port crosses with a
 four-phase request and acknowledge, which lets either side be reset alone.
-``core_rst_n`` also reaches the cfg domain through its own ``reset_sync``.
-While it is asserted, ``cfg_port`` ignores the acknowledge, keeps ``cfg_ack``
-low and holds the access until the core domain is out of reset. No port
-accepts a transfer while the logic behind it is in reset.
+``core_rst_n`` also reaches the cfg domain through its own ``reset_sync``,
+and ``cfg_port`` registers that output twice more
+(``u_cfg_port.u_core_reset_sync``) before its handshake reads it. While this
+view shows the core domain in reset, ``cfg_port`` ignores the acknowledge,
+keeps ``cfg_ack`` low and holds the access until the core domain is out of
+reset. No port accepts a transfer while the logic behind it is in reset.
+
+A ``reset_sync`` output falls at any time against its clock, and flops that
+take it at the same edge can then disagree. Within the domain that is being
+reset this does no harm, because the whole domain is reset at the next edge.
+The register port crossing is read from the other domain, so we keep such
+disagreement away from it:
+
+* ``cfg_port`` reads the core reset only through the two extra flops. Read
+  directly, one edge could clear ``x_req`` while ``cfg_ack`` and the state
+  stay as they were, and the access would then be neither acknowledged nor
+  held.
+* ``cfg_regs`` takes its own reset through a ``sync_bit``
+  (``u_cfg_regs.u_regs_reset``). It enters reset at one edge, two
+  ``core_clk`` edges after the rest of the core domain, and leaves it two
+  edges after the rest. Taken directly, one edge could clear ``x_ack`` while
+  the synchronized request survives, and ``x_rdata`` would then reload under
+  a read that ``cfg_port`` may still be taking.
+* ``cfg_port`` loads its held fields only while ``x_req`` is low, which in
+  normal operation is always the case in idle. The first edge of a cfg reset
+  can reach the state and ``x_req`` apart, and without that condition the
+  fields could reload at the next edge while the core domain is still
+  performing the request. A ``cfg_port`` that is reset alone can therefore at
+  most raise ``x_req`` for one ``cfg_clk`` cycle with a whole access, which
+  the core domain performs once or not at all.
+
+The fields that cross (``x_write``, ``x_addr``, ``x_wdata`` and ``x_rdata``)
+have no reset. The three reset synchronizers and the reset timing at the
+ports are unchanged. The cfg domain sees a core reset from the third
+``cfg_clk`` edge after ``core_rst_n`` falls, and takes an acknowledge again
+from the fourth edge after the first edge that samples ``core_rst_n`` high.
 
 There are two modes. In ``func`` the clocks run at the periods above. In
 ``shift`` both clocks run at 10 ns with ``scan_en`` = 1 and ``scan_mode`` = 1.
@@ -1112,7 +1197,9 @@ Port budgets count from the mean clock arrival at the port registers.
    * - ``axi_`` input
      - 550
      - 420 ps. The ready inputs feed only the two-entry buffer pointers,
-       a few gates deep.
+       a few gates deep. ``axi_rvalid`` and ``axi_rid`` also reach the
+       ``axi_rready`` flop and the R register's clock gate, about three
+       gates deep.
    * - ``axi_`` output
      - 550
      - 420 ps

@@ -52,17 +52,31 @@ module cfg_port (
     .q     (ack_sync)
   );
 
+  // CORE RESET VIEW
+  // The core reset falls at any time against cfg_clk, so it is registered twice before the
+  // handshake reads it. Read unregistered, one edge could clear x_req and yet leave cfg_ack low.
+  wire core_running;
+
+  sync_bit u_core_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_rst_n_sync),
+    .q     (core_running)
+  );
+
   // HANDSHAKE
-  // An acknowledge is taken only while the core domain is out of reset, because its read data
-  // may already be cleared. The request stays raised, so the core answers it after its reset.
+  // An acknowledge is taken only while the core domain is out of reset. The request stays
+  // raised, so the core answers it after its reset.
   localparam [1:0] PORT_IDLE = 2'd0;
   localparam [1:0] PORT_WAIT = 2'd1;
   localparam [1:0] PORT_DONE = 2'd2;
 
   reg [1:0] state;
 
-  wire start  = (state == PORT_IDLE) & req & ~ack_sync;
-  wire answer = (state == PORT_WAIT) & ack_sync & core_rst_n_sync;
+  // x_req is always low in idle. The term matters only at the first edge of a cfg reset, which
+  // can reach state and x_req apart: the held fields then stay put while the core may read them.
+  wire start  = (state == PORT_IDLE) & req & ~ack_sync & ~x_req;
+  wire answer = (state == PORT_WAIT) & ack_sync & core_running;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -58,12 +58,26 @@ module cfg_regs #(
   localparam [3:0]  CONTEXTS  = WALK_CONTEXTS;
   localparam [31:0] CAP_VALUE = {22'd0, 1'b1, 5'd16, CONTEXTS};
 
+  // REGISTER FILE RESET
+  // x_ack and x_rdata are read from the cfg domain, so the register file enters reset at one edge,
+  // two edges after the rest of the core. An asynchronous fall taken straight could clear x_ack at
+  // one edge while the synchronized request survives, and x_rdata would then reload under a read
+  // that the cfg side may still be taking.
+  wire regs_rst_n;
+
+  sync_bit u_regs_reset (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (regs_rst_n)
+  );
+
   // REQUEST SYNCHRONIZER
   wire req_sync;
 
   sync_bit u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (regs_rst_n),
     .d     (x_req),
     .q     (req_sync)
   );
@@ -73,7 +87,7 @@ module cfg_regs #(
   wire write  = access & x_write;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!regs_rst_n)
       x_ack <= 1'b0;
     else if (access)
       x_ack <= 1'b1;
@@ -83,7 +97,7 @@ module cfg_regs #(
 
   // CONTROL AND BASES
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!regs_rst_n) begin
       ctrl_te  <= 1'b0;
       ctrl_qie <= 1'b0;
       ctrl_pre <= 1'b0;
@@ -124,7 +138,7 @@ module cfg_regs #(
   wire [3:0] status_set   = {set_pqe, set_wse, set_pro, set_iqe};
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!regs_rst_n)
       status <= 4'd0;
     else
       status <= (status & ~status_clear) | status_set;

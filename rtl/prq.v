@@ -62,6 +62,11 @@ module prq (
   wire store       = in_valid & ctrl_pre & ~queue_full;
   wire drop        = in_valid & ~store;
 
+  // A last request dropped with page requests disabled keeps its place in the queue as an
+  // automatic response. Under the total allocation the queue then never overflows.
+  wire held_response = drop & in_data[37] & ~queue_full;
+  wire push_entry    = store | held_response;
+
   // DRAIN STATE
   localparam [1:0] DRAIN_IDLE = 2'd0;
   localparam [1:0] DRAIN_READ = 2'd1;
@@ -70,38 +75,53 @@ module prq (
 
   reg [1:0] drain_state;
 
+  // ENTRY KIND
+  // One flag an entry marks a held automatic response. Flags need no reset, the pointers qualify them.
+  reg  [127:0] held_flag;
+  reg          head_held;                   // entry being drained is a held response
+  wire         head_flag = held_flag[read_ptr[6:0]];
+  integer      entry;
+
+  always @(posedge clk) begin
+    for (entry = 0; entry < 128; entry = entry + 1)
+      if (push_entry && write_ptr[6:0] == entry[6:0])
+        held_flag[entry] <= held_response;
+  end
+
   // In-memory queue full when tail + 1 meets head within 4 << PQ_SIZE entries.
   wire [15:0] index_mask = ~(16'hffff << ({1'b0, pq_size} + 5'd2));
   wire [15:0] tail_plus  = (pq_tail + 16'd1) & index_mask;
   wire        memory_room = (tail_plus != (pq_head & index_mask));
 
   // The write port has the macros whenever a request arrives, so a drain read waits for a free cycle.
-  wire start_read = (drain_state == DRAIN_IDLE) & ~queue_empty & memory_room & ~store;
+  // A held response needs no room in memory.
+  wire start_read = (drain_state == DRAIN_IDLE) & ~queue_empty & (memory_room | head_flag) & ~push_entry;
   wire b_done     = (drain_state == DRAIN_RESP) & b_valid & ~b_id;
   wire b_okay     = (b_resp == 2'd0) | (b_resp == 2'd1);
+  wire held_pop;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= 8'd0;
       read_ptr  <= 8'd0;
     end else begin
-      if (store)
+      if (push_entry)
         write_ptr <= write_ptr + 8'd1;
-      if (b_done)
+      if (b_done | held_pop)
         read_ptr <= read_ptr + 8'd1;
     end
   end
 
   // QUEUE MACROS
-  wire        ram_ce   = store | start_read;
-  wire [6:0]  ram_addr = store ? write_ptr[6:0] : read_ptr[6:0];
+  wire        ram_ce   = push_entry | start_read;
+  wire [6:0]  ram_addr = push_entry ? write_ptr[6:0] : read_ptr[6:0];
   wire [63:0] ram_low;
   wire [63:0] ram_high;
 
   sram_128x64 u_ram_low (
     .clk   (clk),
     .ce    (ram_ce),
-    .we    (store),
+    .we    (push_entry),
     .addr  (ram_addr),
     .wdata (in_data[63:0]),
     .rdata (ram_low)
@@ -110,7 +130,7 @@ module prq (
   sram_128x64 u_ram_high (
     .clk   (clk),
     .ce    (ram_ce),
-    .we    (store),
+    .we    (push_entry),
     .addr  (ram_addr),
     .wdata (in_data[127:64]),
     .rdata (ram_high)
@@ -129,10 +149,12 @@ module prq (
             drain_state <= DRAIN_READ;
         end
         DRAIN_READ: begin
-          pw_valid    <= 1'b1;
+          pw_valid    <= ~head_held;
           drain_state <= DRAIN_SEND;
         end
         DRAIN_SEND: begin
+          if (held_pop)
+            drain_state <= DRAIN_IDLE;
           if (pw_ready) begin
             pw_valid    <= 1'b0;
             drain_state <= DRAIN_RESP;
@@ -152,8 +174,10 @@ module prq (
   always @(posedge clk) begin
     if (drain_state == DRAIN_READ)
       pw_data <= {ram_high, ram_low};
-    if (start_read)
-      pw_addr <= {pq_base + {28'd0, pq_tail[15:8]}, pq_tail[7:0], 4'd0};
+    if (start_read) begin
+      pw_addr   <= {pq_base + {28'd0, pq_tail[15:8]}, pq_tail[7:0], 4'd0};
+      head_held <= head_flag;
+    end
   end
 
   // STATUS PULSES
@@ -167,15 +191,17 @@ module prq (
     end
   end
 
-  // AUTOMATIC RESPONSE QUEUE
-  // Four entries of requester ID, PASID, PASID valid and group index. A response that finds it full is lost.
+  // OVERFLOW RESPONSE QUEUE
+  // Four entries of requester ID, PASID, PASID valid and group index, for last requests that find
+  // the on-chip queue full. Only devices beyond their allocation get here, and a response that
+  // finds these four full is lost.
   reg [45:0] response [0:3];
   reg [2:0]  response_write;
   reg [2:0]  response_read;
 
   wire response_full = (response_write[1:0] == response_read[1:0]) & (response_write[2] != response_read[2]);
-  wire response_push = drop & in_data[37] & ~response_full;
-  wire response_pop  = pgr_valid & pgr_ready;
+  wire response_push = drop & in_data[37] & queue_full & ~response_full;
+  wire response_pop;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -194,10 +220,19 @@ module prq (
       response[response_write[1:0]] <= {in_data[46:38], in_data[36], in_data[35:16], in_data[15:0]};
   end
 
-  assign pgr_valid       = (response_write != response_read);
-  assign pgr_rid         = response[response_read[1:0]][15:0];
-  assign pgr_pasid       = response[response_read[1:0]][35:16];
-  assign pgr_pasid_valid = response[response_read[1:0]][36];
-  assign pgr_prgi        = response[response_read[1:0]][45:37];
+  // AUTOMATIC RESPONSES OUT
+  // A held response at the drain goes first, so that the drain to memory moves on.
+  wire        held_ready     = (drain_state == DRAIN_SEND) & head_held;
+  wire        response_ready = (response_write != response_read);
+  wire [45:0] response_head  = response[response_read[1:0]];
+
+  assign held_pop     = held_ready & pgr_ready;
+  assign response_pop = response_ready & ~held_ready & pgr_ready;
+
+  assign pgr_valid       = held_ready | response_ready;
+  assign pgr_rid         = held_ready ? pw_data[15:0]  : response_head[15:0];
+  assign pgr_pasid       = held_ready ? pw_data[35:16] : response_head[35:16];
+  assign pgr_pasid_valid = held_ready ? pw_data[36]    : response_head[36];
+  assign pgr_prgi        = held_ready ? pw_data[46:38] : response_head[45:37];
 
 endmodule

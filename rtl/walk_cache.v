@@ -5,10 +5,14 @@ module walk_cache (
   input  wire        wc_flush,
   input  wire        probe_valid,
   input  wire [46:0] probe_key,
+  input  wire [9:0]  probe_hash,
+  input  wire [31:0] probe_row,          // one-hot of probe_hash 9:5
+  input  wire [31:0] probe_column,       // one-hot of probe_hash 4:0
   output reg         probe_hit,
   output reg  [39:0] probe_entry,
   input  wire        fill_valid,
   input  wire [46:0] fill_key,
+  input  wire [9:0]  fill_hash,
   input  wire [39:0] fill_entry,
   output wire        fill_ready
 );
@@ -19,12 +23,8 @@ module walk_cache (
   // SRAM word: 46:0 key, 86:47 entry, 127:87 zero.
 
   // INDEX HASH
-  wire [9:0] probe_hash;
-  wire [9:0] fill_hash;
-
-  assign probe_hash = probe_key[9:0] ^ probe_key[19:10] ^ probe_key[29:20] ^ probe_key[39:30] ^ {3'b000, probe_key[46:40]};
-  assign fill_hash = fill_key[9:0] ^ fill_key[19:10] ^ fill_key[29:20] ^ fill_key[39:30] ^ {3'b000, fill_key[46:40]};
-
+  // The hash is the XOR fold of the key in 10-bit pieces. The walker forms it from each walk
+  // context's registers and registers it with the key, so no XOR stands before the valid read.
   wire [1:0] probe_bank;
   wire [7:0] probe_set;
   wire [1:0] fill_bank;
@@ -43,16 +43,25 @@ module walk_cache (
   assign fill_ready = fill_write;
 
   // VALID BITS
+  // Bit n stands for hash n. The probe reads it through the registered row and column
+  // one-hots, which keeps the 1,024-bit read an AND-OR tree with no decode in front.
   reg  [1023:0] valid_bits;
+  reg  [31:0]   row_valid;
   wire          probe_valid_bit;
+  integer       r;
 
-  assign probe_valid_bit = valid_bits[{probe_bank, probe_set}];
+  always @(*) begin
+    for (r = 0; r < 32; r = r + 1)
+      row_valid[r] = |(valid_bits[32*r +: 32] & probe_column);
+  end
+
+  assign probe_valid_bit = |(row_valid & probe_row);
 
   always @(posedge clk) begin
     if (!rst_n || wc_flush)
       valid_bits <= 1024'b0;
     else if (fill_write)
-      valid_bits[{fill_bank, fill_set}] <= 1'b1;
+      valid_bits[fill_hash] <= 1'b1;
   end
 
   // BANKS

@@ -155,6 +155,14 @@ module walker #(
     end
   endfunction
 
+  // Walk-cache index: the key folded into 10 bits, bank in bits 1:0
+  function [9:0] walk_hash;
+    input [46:0] key;
+    begin
+      walk_hash = key[9:0] ^ key[19:10] ^ key[29:20] ^ key[39:30] ^ {3'b000, key[46:40]};
+    end
+  endfunction
+
   // Context checks and the first walk step: {done, code, kind, final, address, page}.
   function [87:0] context_start;
     input        present;
@@ -211,6 +219,7 @@ module walker #(
   wire [21*NC-1:0] ctx_pasid_all;
   wire [36*NC-1:0] ctx_iova_all;
   wire [16*NC-1:0] ctx_rid_all;
+  wire [10*NC-1:0] ctx_hash_all;
 
   reg  [15:0] ctx_idle;
   reg  [15:0] ctx_probe_wanted;
@@ -598,6 +607,9 @@ module walker #(
   reg         probe_valid;
   reg  [3:0]  probe_ctx;
   reg  [46:0] probe_key;
+  reg  [9:0]  probe_hash;
+  reg  [31:0] probe_row;
+  reg  [31:0] probe_column;
   reg         compare_valid;
   reg  [3:0]  compare_ctx;
   reg         result_valid;
@@ -605,10 +617,12 @@ module walker #(
   wire [15:0] probe_grant;
   wire [3:0]  probe_index;
   wire        probe_any;
+  wire [9:0]  probe_next_hash;
 
   assign probe_grant = round_robin(ctx_probe_wanted, probe_last);
   assign probe_index = index_of(probe_grant);
   assign probe_any = |ctx_probe_wanted;
+  assign probe_next_hash = ctx_hash_all[10*probe_index +: 10];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -628,6 +642,9 @@ module walker #(
   always @(posedge clk) begin
     probe_ctx <= probe_index;
     probe_key <= {ctx_kind_all[2*probe_index +: 2], ctx_addr_all[45*probe_index +: 45]};
+    probe_hash <= probe_next_hash;
+    probe_row <= 32'd1 << probe_next_hash[9:5];
+    probe_column <= 32'd1 << probe_next_hash[4:0];
     compare_ctx <= probe_ctx;
     result_ctx <= compare_ctx;
   end
@@ -637,21 +654,26 @@ module walker #(
   wire [39:0] result_entry;
   reg         fill_valid;
   reg  [46:0] fill_key;
+  reg  [9:0]  fill_hash;
   reg  [39:0] fill_entry;
   wire        fill_ready;
 
   walk_cache u_walk_cache (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .wc_flush    (wc_flush),
-    .probe_valid (probe_valid),
-    .probe_key   (probe_key),
-    .probe_hit   (result_hit),
-    .probe_entry (result_entry),
-    .fill_valid  (fill_valid),
-    .fill_key    (fill_key),
-    .fill_entry  (fill_entry),
-    .fill_ready  (fill_ready)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .wc_flush     (wc_flush),
+    .probe_valid  (probe_valid),
+    .probe_key    (probe_key),
+    .probe_hash   (probe_hash),
+    .probe_row    (probe_row),
+    .probe_column (probe_column),
+    .probe_hit    (result_hit),
+    .probe_entry  (result_entry),
+    .fill_valid   (fill_valid),
+    .fill_key     (fill_key),
+    .fill_hash    (fill_hash),
+    .fill_entry   (fill_entry),
+    .fill_ready   (fill_ready)
   );
 
   // READ ISSUE
@@ -696,6 +718,8 @@ module walker #(
   wire          rd_error;
   wire          rd_present;
   wire [39:0]   rd_entry;
+  wire [39:0]   rd_entry_low;
+  wire [39:0]   rd_entry_high;
 
   assign rd_walk = rd_valid & (rd_id < NC) & (ctx_state_all[3*rd_id +: 3] == S_WAIT);
   assign rd_kind = ctx_kind_all[2*rd_id +: 2];
@@ -704,8 +728,10 @@ module walker #(
   assign rd_iova = ctx_iova_all[36*rd_id +: 36];
   assign rd_ctx_stale = ctx_stale[rd_id];
   assign rd_error = rd_resp[1];
+  assign rd_entry_low = {rd_data[63], rd_data[7], rd_data[2], rd_data[1], rd_data[47:12]};
+  assign rd_entry_high = {rd_data[127], rd_data[71], rd_data[66], rd_data[65], rd_data[111:76]};
   assign rd_present = rd_addr[0] ? rd_data[64] : rd_data[0];
-  assign rd_entry = rd_addr[0] ? {rd_data[127], rd_data[71], rd_data[66], rd_data[65], rd_data[111:76]} : {rd_data[63], rd_data[7], rd_data[2], rd_data[1], rd_data[47:12]};
+  assign rd_entry = rd_addr[0] ? rd_entry_high : rd_entry_low;
 
   // Context entry read
   wire [44:0] rd_pasid_entry;
@@ -732,6 +758,7 @@ module walker #(
   always @(posedge clk) begin
     if (fill_load & (~fill_valid | fill_ready)) begin
       fill_key <= {rd_kind, rd_addr};
+      fill_hash <= ctx_hash_all[10*rd_id +: 10];
       fill_entry <= (rd_kind == K_PASID) ? {4'd0, rd_entry[35:0]} : rd_entry;
     end
   end
@@ -793,7 +820,8 @@ module walker #(
 
       assign dispatch_here = dispatch_valid & (dispatch_ctx == c);
       assign start_here = (state == S_START);
-      assign rd_here = rd_walk & (rd_id == c);
+      // Matched on the context's own state, to keep the read ID off the state select.
+      assign rd_here = rd_valid & (rd_id == c) & (state == S_WAIT);
       assign result_here = result_valid & (result_ctx == c) & (state == S_PROBING);
       assign ctx_read_here = rd_here & (kind == K_CTX);
       assign step_here = (rd_here & (kind != K_CTX)) | (result_here & result_hit);
@@ -810,8 +838,9 @@ module walker #(
       wire [35:0] fs_leaf;
       wire [35:0] ss_leaf;
 
-      assign entry_present = rd_here ? rd_present : 1'b1;
-      assign {entry_xd, entry_ps, entry_u, entry_w, entry_frame} = rd_here ? rd_entry : result_entry;
+      // The half of the read data is chosen by the context's own address for the same reason.
+      assign entry_present = rd_here ? (addr[0] ? rd_data[64] : rd_data[0]) : 1'b1;
+      assign {entry_xd, entry_ps, entry_u, entry_w, entry_frame} = rd_here ? (addr[0] ? rd_entry_high : rd_entry_low) : result_entry;
       assign entry_leaf = (level == 2'd0) | (entry_ps & ((level == 2'd1) | (level == 2'd2)));
       assign fs_leaf = leaf_page(entry_frame, iova[17:0], level);
       assign ss_leaf = leaf_page(entry_frame, gpa[17:0], level);
@@ -998,6 +1027,7 @@ module walker #(
       assign ctx_pasid_all[21*c +: 21] = pasid;
       assign ctx_iova_all[36*c +: 36] = iova;
       assign ctx_rid_all[16*c +: 16] = rid;
+      assign ctx_hash_all[10*c +: 10] = walk_hash({kind, addr});
       assign ctx_stale_all[c] = stale;
       assign ctx_code_all[3*c +: 3] = code;
       assign ctx_gpa_all[36*c +: 36] = gpa;

@@ -47,7 +47,7 @@ proc leaf_parents {root} {
 }
 
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set index 0
 foreach {inst_name net_name} $::sram_clocks {
   set inst [$block findInst $inst_name]
@@ -87,6 +87,9 @@ detailed_placement
 # Port budgets follow the registers' mean arrival, so the SDC is read again once the tree exists.
 set ::clock_tree_built 1
 source $::env(DOURO_SDC)
+
+source [file join [file dirname [info script]] cts_balance.tcl]
+balance_leaves core_clk BUFx4_ASAP7_75t_SL 15 3
 estimate_parasitics -placement
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb

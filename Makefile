@@ -78,6 +78,7 @@ signoff: gds
 	signoff run signoff/douro_iommu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed=1; \
 	checks/scan_shift/run.sh $(RESULTS)/6_final.v || failed=1; \
 	checks/xprop/run.sh || failed=1; \
+	python3 checks/reset_use/check.py || failed=1; \
 	checks/timing_targets.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed=1; \
 	exit $$failed
 

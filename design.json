@@ -67,7 +67,8 @@
       "+test=fabric_errors",
       "+test=random_ready",
       "+test=design_review",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=review_cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -57,6 +57,10 @@ else
   missed=$((missed + 1))
 fi
 
+# RESET USE
+expect_fail reset_async_into_cfg '^RESET FAIL u_core_reset_in_cfg asserts asynchronously' \
+  python3 checks/reset_use/check.py --replace rtl/cfg_port.v=$cases/cfg_port_async_reset.v
+
 if [ $missed -gt 0 ]; then
   echo "SELFTEST FAIL $missed missed"
   exit 1

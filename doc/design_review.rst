@@ -123,6 +123,58 @@ is reviewed the same way and added to this table.
      - The SRAM clock arrival is planned, and the share is counted at the
        first clock tree.
      - hold-buffer share at the first clock tree
+   * - DR-14
+     - A walk for page P has read its upper entries when software changes the
+       table and queues an IOTLB invalidation, a device-TLB invalidation of P
+       and a wait. The device completes the invalidation and asks for P
+       again. If that miss joins the old walk, the device caches the old
+       translation after its invalidation.
+     - serious
+     - Every bump marks queued misses and walks stale, and a new miss joins
+       only a fresh leader. The device invalidation is sent only after the
+       IOTLB invalidation has made its second bump.
+     - ``test=review_cases`` (case 1)
+   * - DR-15
+     - A domain invalidation scans 256 sets, one a slot. A walk that started
+       before it reads the changed entry as it was and returns after the scan
+       has passed its set, and a fill of the IOTLB or the walk cache keeps the
+       old table past the wait. A request taken as the scan starts could also
+       walk with old upper entries from the walk cache.
+     - serious
+     - The walk cache is cleared whole at the first bump, and a walk with a
+       stamp older than the latest bump fills no cache. The second bump marks
+       the walks that started during the scan stale.
+     - ``test=review_cases`` (case 2)
+   * - DR-16
+     - A descriptor line and a walk read return on R in consecutive cycles.
+       A walk beat taken while the line's descriptors still go west
+       overwrites the R register, and the last descriptor or the walk data is
+       lost.
+     - serious
+     - ``axi_rready`` is low for the three cycles after a line is taken,
+       decoded from the beat itself, and the next beat waits in the fabric.
+     - ``test=review_cases`` (case 3)
+   * - DR-17
+     - ``core_rst_n`` falls next to a ``cfg_clk`` edge while an access waits
+       for its acknowledge. The synchronizer output asserts asynchronously
+       into the running cfg logic, one edge can drop ``x_req`` and keep
+       ``cfg_ack`` low, and the requester hangs. A cfg reset during a write
+       can likewise have the write performed twice.
+     - serious
+     - ``cfg_port`` reads the core reset through two more ``cfg_clk`` flops.
+       After a reset of either side a write has been performed once or not
+       at all.
+     - ``test=review_cases`` (case 4), ``checks/reset_use/check.py``
+   * - DR-18
+     - With the queue in memory full or ``CONTROL.PRE`` clear and
+       ``rp_ats_inv_ready`` low, more than four dropped last-in-group
+       requests arrive one a cycle. Only four automatic responses can wait,
+       and the devices of the others wait for a response that never comes.
+     - serious
+     - The functions behind the port are allocated at most 128 outstanding
+       page requests in total, and a dropped last request keeps an on-chip
+       queue entry until its automatic response is sent.
+     - ``test=review_cases`` (case 5)
 
 Model-check findings
 --------------------
@@ -197,6 +249,12 @@ run".
      - passes
    * - ``test=model_cases``
      - F1, F2, F3
+     - passes
+   * - ``test=review_cases``
+     - DR-14, DR-15, DR-16, DR-17, DR-18
+     - passes
+   * - ``checks/reset_use/check.py``
+     - DR-17 (assertion reaches running logic through flops)
      - passes
    * - ``model/messages.m``
      - DR-2, DR-4, F3

@@ -1591,15 +1591,42 @@ module douro_iommu_tb;
                                rp_req_ready, rp_prq_ready, rp_ats_cpl_ready, axi_rready, axi_bready));
   end
 
-  // cfg_ack may not rise while the core domain is in reset
-  int   cfg_core_reset_edges = 0;
+  // cfg_ack may still rise at the first two cfg_clk edges after core_rst_n falls (C1, C2), for an access that
+  // the core performed before its reset. From C3 it stays low while the core is in reset, and it rises no
+  // earlier than edge F + 4, F being the first edge that samples core_rst_n high. A rise is seen here one
+  // edge after the edge that made it, so each edge keeps the view of the one before.
+  int   cfg_since_fall = 0;       // 1 at C1, 0 until a fall is seen
+  int   cfg_since_rise = 100;     // 1 at F
+  int   cfg_ack_phase = -1;       // edge of the last rise: 0 before the fall, 1 at C1 or C2, 2 later
+  int   early_acks = 0;           // rises before F + 4, reported once
+  int   made_since_fall = 0;
+  int   made_since_rise = 100;
+  bit   made_low = 0;
   logic cfg_ack_previous = 1'b0;
 
   always @(posedge cfg_clk) begin
-    cfg_core_reset_edges = core_rst_n ? 0 : cfg_core_reset_edges + 1;
-    if (cfg_core_reset_edges >= 2 && cfg_ack && !cfg_ack_previous)
-      model::report_error("cfg_ack raised while the core domain is in reset");
+    if (!core_rst_n && !made_low)
+      cfg_since_fall = 1;
+    else if (cfg_since_fall > 0 && cfg_since_fall < 1000)
+      cfg_since_fall++;
+    if (core_rst_n && made_low)
+      cfg_since_rise = 1;
+    else if (cfg_since_rise < 1000)
+      cfg_since_rise++;
+    if (cfg_ack && !cfg_ack_previous) begin
+      cfg_ack_phase = made_since_fall == 0 ? 0 : made_since_fall <= 2 ? 1 : 2;
+      if (made_low && made_since_fall >= 3)
+        model::report_error("cfg_ack raised while the core domain is in reset");
+      else if (!made_low && made_since_fall >= 3 && made_since_rise <= 4) begin
+        if (early_acks == 0)
+          model::report_error($sformatf("cfg_ack raised at cfg_clk edge F + %0d after a core reset", made_since_rise - 1));
+        early_acks++;
+      end
+    end
     cfg_ack_previous = cfg_ack;
+    made_since_fall = cfg_since_fall;
+    made_since_rise = cfg_since_rise;
+    made_low = !core_rst_n;
   end
 
   task automatic assert_core_reset(int hold_cycles);
@@ -2640,6 +2667,804 @@ module douro_iommu_tb;
     drain_writes();
   endtask
 
+
+  // SECOND REVIEW CASES
+  bit [127:0] tracked[bit [23:0]];
+  int         case_errors_before = 0;
+
+  task automatic case_begin(string name);
+    $display("%s", name);
+    case_errors_before = model::error_count;
+  endtask
+
+  task automatic case_end(string name);
+    if (model::error_count == case_errors_before)
+      $display("%s: held", name);
+    else
+      $display("%s: FAILED, %0d mismatches", name, model::error_count - case_errors_before);
+  endtask
+
+  function automatic bit [23:0] send_tracked(bit [15:0] rid, bit pasid_valid, bit [19:0] pasid, bit [35:0] page, access_t access);
+    bit [23:0] tag = model::send_request(rid, pasid_valid, pasid, {16'd0, page}, access, 1);
+    tracked[tag] = model::request_queue[model::request_queue.size() - 1];
+    return tag;
+  endfunction
+
+  // The answer must come from the image as it stands now, with no older version allowed.
+  function automatic void expect_current(bit [23:0] tag, string label);
+    xlate_t expected = model::translate(tracked[tag], model::mem_version, 1, shadow_ctx_page);
+    if (!answers.exists(tag))
+      model::report_error($sformatf("%s: no answer for tag %06h", label, tag));
+    else if (!model::response_matches(expected, answers[tag].rsp))
+      model::report_error($sformatf("%s: tag %06h page %09h accepted at %0d answered %s, the current tables give %s", label, tag,
+                                    tracked[tag][101:66], answers[tag].accept_cycle, model::describe_rsp(answers[tag].rsp),
+                                    model::describe(expected)));
+  endfunction
+
+  // The entry at level (4 to 1) on the path of a page, or its leaf when level is 0.
+  function automatic bit [47:0] path_entry(int index, bit [35:0] page, int level);
+    device_t d = model::devices[index];
+    return model::leaf_entry_addr(model::host_space(), d.mode == 1 ? d.ss_root : d.fs_root0, page, level);
+  endfunction
+
+  // Software replaces the subtree below the level-3 entry of a 1 GiB region: every page is mapped again
+  // in new tables, and the one entry is rewritten. The old tables stay in memory unchanged.
+  function automatic void move_region(int index, bit [35:0] pages[$]);
+    bit [35:0] new_root = model::alloc_table();
+    foreach (pages[i])
+      model::map_page(model::host_space(), new_root, pages[i], 1, model::next_output_page(), 1, 1, 0, 0, 1, 1, 0);
+    model::mem_write64(path_entry(index, pages[0], 3),
+                       model::mem_read64(model::leaf_entry_addr(model::host_space(), new_root, pages[0], 3)));
+  endfunction
+
+  task automatic wait_message_completed(int message, int timeout = 4000);
+    int waited = 0;
+    while (!model::device_messages[message].completed && waited < timeout) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!model::device_messages[message].completed)
+      fail_now($sformatf("device invalidation (descriptor %0d) never completed", model::device_messages[message].seq));
+  endtask
+
+  // Case 1: a walk for page P has read its top entries when software changes the table and queues an IOTLB
+  // invalidation, a device-TLB invalidation of P and a wait. The device completes the invalidation and asks
+  // for P again while the old walk is still held. Every answer to a request made after the completion must
+  // come from the changed table.
+  task automatic stale_join_round(int round);
+    bit [1:0]  mode = round % 2 ? 2'd2 : 2'd1;
+    bit        move_subtree = round < 2;
+    bit [35:0] page = 36'h0_0a80_0123 + 36'(round) * 36'h4_0000;
+    int        index = model::add_device(16'h5000 + 16'(round * 8), mode, 0, 16'h0500 + 16'(round));
+    device_t   d;
+    bit [47:0] held_entry;
+    bit [41:0] held_line;
+    int        message;
+    longint    completed_cycle;
+    bit [23:0] late_tags[$];
+    bit [35:0] pages[$];
+
+    model::map_device(index, page, 1);
+    d = model::devices[index];
+    flush_all();
+    fabric.read_latency_min = 15;
+    fabric.read_latency_max = 25;
+
+    // The walk has read the level-3 entry and waits below it, or it waits on the leaf line taken as at AR.
+    held_entry = move_subtree ? path_entry(index, page, 2) : model::device_leaf(index, page, 0);
+    held_line = line_of(held_entry);
+    forget_line(held_line);
+    fabric.hold_until[held_line] = NEVER;
+    fabric.capture_on_address = !move_subtree;
+    void'(send_tracked(d.rid, 0, 0, page, ACC_ATS));
+    wait_line_requests(held_line, 1, 3000);
+    if (!line_requests.exists(held_line))
+      fail_now($sformatf("case 1 round %0d: the walk never read line %011h", round, held_line));
+
+    model::mem_begin_change();
+    if (move_subtree) begin
+      pages.push_back(page);
+      move_region(index, pages);
+    end else begin
+      model::change_word(held_entry, 1);
+    end
+    void'(model::submit(model::desc_iotlb(round % 2 ? 2'd1 : 2'd3, d.domain, 0, 0, 0, {16'd0, page})));
+    message = model::device_messages.size();
+    void'(model::submit(model::desc_device(d.rid, 0, 0, 0, {16'd0, page})));
+    void'(model::submit_wait());
+    ring();
+
+    wait_message_completed(message);
+    completed_cycle = model::cycle_now;
+    for (int n = 0; n < 4; n++) begin
+      late_tags.push_back(send_tracked(d.rid, 0, 0, page, n == 2 ? ACC_READ : ACC_ATS));
+      wait_cycles(n == 0 ? 1 : 7);
+    end
+    wait_cycles(40);
+    fabric.hold_until.delete(held_line);
+    fabric.capture_on_address = 0;
+    wait_for_waits();
+    settle();
+    late_tags.push_back(send_tracked(d.rid, 0, 0, page, ACC_ATS));
+    settle();
+    foreach (late_tags[i]) begin
+      if (answers.exists(late_tags[i]) && answers[late_tags[i]].accept_cycle <= completed_cycle)
+        model::report_error($sformatf("case 1: request %06h accepted at %0d, not after the completion at %0d", late_tags[i],
+                                      answers[late_tags[i]].accept_cycle, completed_cycle));
+      expect_current(late_tags[i], $sformatf("case 1 round %0d", round));
+    end
+    fabric.read_latency_min = 3;
+    fabric.read_latency_max = 8;
+  endtask
+
+  // Case 2: a domain invalidation scans 256 sets. (a) Requests arrive as the scan starts, for pages in sets
+  // near the end of the scan whose walks could use cached upper entries of the old table; the context may
+  // also move. (b) Walks that started before the invalidation read the changed entry as it was and return
+  // during or after the scan, past the sets of their pages. After the wait, every page of the region and its
+  // neighbours must translate from the new tables, twice in a row.
+  typedef struct {
+    int        index;
+    bit [35:0] warm[$];        // sets 0xf0 to 0xf7
+    bit [35:0] late[$];        // sets 0xf8 to 0xff, never requested before the change
+    bit [35:0] early[$];       // sets 0 to 3, in another 2 MiB block
+    bit [35:0] neighbours[$];  // a third block, under the same 1 GiB entry
+  } scan_region_t;
+
+  function automatic scan_region_t make_scan_region(int round, bit [1:0] mode);
+    scan_region_t r;
+    bit [35:0] base = 36'h0_0b00_0000 + 36'(round) * 36'h4_0000;
+    bit [35:0] all[$];
+    r.index = model::add_device(16'h5800 + 16'(round * 8), mode, 0, 16'h0580 + 16'(round));
+    for (int k = 0; k < 8; k++) begin
+      r.warm.push_back(base + 36'h0f0 + 36'(k));
+      r.late.push_back(base + 36'h0f8 + 36'(k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      r.early.push_back(base + 36'h2020 + 36'(k));
+      r.neighbours.push_back(base + 36'h4000 + 36'(k));
+    end
+    all = {r.warm, r.late, r.early, r.neighbours};
+    foreach (all[i])
+      model::map_device(r.index, all[i], 1);
+    return r;
+  endfunction
+
+  task automatic request_pages(int index, bit [35:0] pages[$], access_t access);
+    foreach (pages[i])
+      void'(send_tracked(model::devices[index].rid, 0, 0, pages[i], access));
+  endtask
+
+  task automatic check_region_after_wait(scan_region_t r, string label);
+    bit [35:0] all[$] = {r.warm, r.late, r.early, r.neighbours};
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [23:0] tags[$];
+      foreach (all[i])
+        tags.push_back(send_tracked(model::devices[r.index].rid, 0, 0, all[i], i % 3 == 1 ? ACC_READ : ACC_ATS));
+      settle();
+      foreach (tags[i])
+        expect_current(tags[i], $sformatf("%s pass %0d", label, pass));
+    end
+  endtask
+
+  task automatic scan_round_a(int round);
+    bit [1:0]     mode = round % 3 == 2 ? 2'd2 : 2'd1;
+    bit           move_context = round % 3 == 1;
+    int           offset = 2 * (round / 3) + round % 2;
+    scan_region_t r = make_scan_region(round, mode);
+    device_t      d = model::devices[r.index];
+    bit [41:0]    iq_line;
+    bit [35:0]    all[$];
+    longint       release_cycle;
+    bit [23:0]    first_tag;
+
+    flush_all();
+    request_pages(r.index, r.warm, ACC_READ);
+    settle();
+
+    model::mem_begin_change();
+    all = {r.warm, r.late, r.early, r.neighbours};
+    if (move_context) begin
+      bit [35:0] new_root = model::alloc_table();
+      foreach (all[i])
+        model::map_page(model::host_space(), new_root, all[i], 1, model::next_output_page(), 1, 1, 0, 0, 1, 1, 0);
+      model::write_context(CTX_TABLE_PAGE, d.rid, 1, d.mode, d.pasid_enable, d.domain, new_root, d.pasid_base);
+      model::devices[r.index].ss_root = new_root;
+    end else begin
+      move_region(r.index, all);
+    end
+    align_queue();
+    iq_line = line_of({IQ_PAGE, 12'd0} + 48'(model::iq_tail) * 16);
+    forget_line(iq_line);
+    fabric.hold_until[iq_line] = NEVER;
+    if (move_context)
+      void'(model::submit(model::desc_context(1, d.rid)));
+    void'(model::submit(model::desc_iotlb(1, d.domain, 0, 0, 0, 0)));
+    void'(model::submit_wait());
+    ring();
+    wait_line_requests(iq_line, 1, 2000);
+    if (!line_requests.exists(iq_line))
+      fail_now("case 2a: descriptor line never fetched");
+
+    // the line returns at release_cycle and the scan starts a few cycles later
+    release_cycle = model::cycle_now + 6;
+    fabric.hold_until[iq_line] = release_cycle;
+    while (model::cycle_now < release_cycle + offset)
+      @(posedge core_clk);
+    first_tag = model::next_tag;
+    request_pages(r.index, r.late, ACC_ATS);
+    request_pages(r.index, r.warm, ACC_READ);
+    wait_for_waits();
+    fabric.hold_until.delete(iq_line);
+    settle();
+    if (line_returns.exists(iq_line)) begin
+      string accepted = "";
+      for (bit [23:0] tag = first_tag; tag < first_tag + 16; tag++)
+        if (answers.exists(tag))
+          accepted = {accepted, $sformatf(" %0d", answers[tag].accept_cycle - line_returns[iq_line][0])};
+      $display("case 2a round %0d: requests accepted at%s cycles from the descriptor line", round, accepted);
+    end
+    check_region_after_wait(r, $sformatf("case 2a round %0d (offset %0d, context moved %0d)", round, offset, move_context));
+  endtask
+
+  task automatic scan_round_b(int round, int offset);
+    bit [1:0]     mode = round % 2 ? 2'd2 : 2'd1;
+    scan_region_t r = make_scan_region(16 + round, mode);
+    device_t      d = model::devices[r.index];
+    bit [41:0]    iq_line;
+    bit [41:0]    entry_line;
+    bit [35:0]    all[$];
+    longint       release_cycle;
+
+    flush_all();
+    fabric.read_latency_min = 3;
+    fabric.read_latency_max = 8;
+
+    // old walks hold on the line of the entry that changes, and take it as it was at AR
+    entry_line = line_of(path_entry(r.index, r.early[0], 3));
+    forget_line(entry_line);
+    fabric.hold_until[entry_line] = NEVER;
+    fabric.capture_on_address = 1;
+    request_pages(r.index, r.early, round % 2 ? ACC_WRITE : ACC_ATS);
+    wait_line_requests(entry_line, 1, 2000);
+    wait_cycles(30);
+    fabric.capture_on_address = 0;
+    if (!line_requests.exists(entry_line))
+      fail_now("case 2b: the walks never read the level-3 entry");
+
+    model::mem_begin_change();
+    all = {r.warm, r.late, r.early, r.neighbours};
+    move_region(r.index, all);
+    align_queue();
+    iq_line = line_of({IQ_PAGE, 12'd0} + 48'(model::iq_tail) * 16);
+    forget_line(iq_line);
+    fabric.hold_until[iq_line] = NEVER;
+    void'(model::submit(model::desc_iotlb(1, d.domain, 0, 0, 0, 0)));
+    void'(model::submit_wait());
+    ring();
+    wait_line_requests(iq_line, 1, 2000);
+    if (!line_requests.exists(iq_line))
+      fail_now("case 2b: descriptor line never fetched");
+    release_cycle = model::cycle_now + 6;
+    fabric.hold_until[iq_line] = release_cycle;
+    fabric.hold_until[entry_line] = release_cycle + offset;
+    wait_for_waits();
+    fabric.hold_until.delete(iq_line);
+    fabric.hold_until.delete(entry_line);
+    settle();
+    if (line_returns.exists(entry_line) && line_returns.exists(iq_line))
+      $display("case 2b round %0d: old entry returned %0d cycles after the descriptor line", round,
+               line_returns[entry_line][0] - line_returns[iq_line][0]);
+    check_region_after_wait(r, $sformatf("case 2b round %0d (entry returned at +%0d)", round, offset));
+  endtask
+
+  // Case 3: a descriptor line and a walk read come back on R in consecutive cycles, in either order.
+  // Every descriptor of the line must run as queued and the walk must translate correctly.
+  task automatic case_back_to_back();
+    int gaps[int];
+    int adjacent = 0;
+    int walker = model::add_device(16'h6000, 1, 0, 16'h0600);
+    for (int round = 0; round < 18; round++) begin
+      int        offset = round % 9 - 3;
+      int        layout = round / 9;
+      int        target = round % 4;
+      device_t   t = model::devices[target];
+      bit [35:0] moved = model::device_pages[target][round % 2];
+      bit [35:0] fresh = 36'h0_0c00_0100 + 36'(round) * 36'h201;
+      bit [41:0] iq_line;
+      bit [41:0] leaf_line;
+      bit [23:0] walk_tag;
+      longint    release_cycle;
+      int        first_message;
+
+      model::map_device(walker, fresh, 1);
+      for (int i = 0; i < 4; i++)
+        for (int p = 0; p < 4; p++)
+          void'(model::send_request(model::devices[i].rid, 0, 0, {16'd0, model::device_pages[i][p]}, ACC_READ, 1));
+      settle();
+
+      // the walk waits on its leaf line
+      leaf_line = line_of(model::device_leaf(walker, fresh, 0));
+      forget_line(leaf_line);
+      fabric.hold_until[leaf_line] = NEVER;
+      walk_tag = send_tracked(16'h6000, 0, 0, fresh, ACC_ATS);
+      wait_line_requests(leaf_line, 1, 2000);
+
+      // one line of four descriptors, held until the walk read is due as well
+      model::mem_begin_change();
+      model::change_word(model::device_leaf(target, moved, 0), 1);
+      align_queue();
+      iq_line = line_of({IQ_PAGE, 12'd0} + 48'(model::iq_tail) * 16);
+      forget_line(iq_line);
+      fabric.hold_until[iq_line] = NEVER;
+      first_message = model::device_messages.size();
+      if (layout == 0) begin
+        void'(model::submit(model::desc_iotlb(3, t.domain, 0, 0, 0, {16'd0, moved})));
+        void'(model::submit(model::desc_device(t.rid, 1, 20'(round), round % 2, {16'd0, moved})));
+        void'(model::submit(model::desc_group_response(t.rid, 0, 0, 9'(round), 4'(round % 2))));
+        void'(model::submit_wait());
+      end else begin
+        void'(model::submit(model::desc_context(1, model::devices[(target + 1) % 4].rid)));
+        void'(model::submit(model::desc_iotlb(3, t.domain, 0, 0, 0, {16'd0, moved})));
+        void'(model::submit_wait());
+        void'(model::submit(model::desc_device(t.rid, 0, 0, 1, {16'd0, moved[35:1], 1'b0})));
+        void'(model::submit_wait());
+      end
+      ring();
+      wait_line_requests(iq_line, 1, 2000);
+      release_cycle = model::cycle_now + 10;
+      fabric.hold_until[iq_line] = release_cycle;
+      fabric.hold_until[leaf_line] = release_cycle + offset;
+      wait_for_waits();
+      settle();
+      fabric.hold_until.delete(iq_line);
+      fabric.hold_until.delete(leaf_line);
+
+      if (line_returns.exists(iq_line) && line_returns.exists(leaf_line)) begin
+        int gap = int'(line_returns[leaf_line][0] - line_returns[iq_line][0]);
+        tally(gaps, gap);
+        if (gap == -1 || gap == 4)
+          adjacent++;
+      end
+      expect_current(walk_tag, $sformatf("case 3 round %0d walk", round));
+      if (model::message_next != model::device_messages.size())
+        model::report_error($sformatf("case 3 round %0d: %0d of %0d device messages sent", round, model::message_next,
+                                      model::device_messages.size()));
+
+      // the changed page is new and every page the line did not cover still hits
+      begin
+        bit [23:0] tags[$];
+        tags.push_back(send_tracked(t.rid, 0, 0, moved, ACC_ATS));
+        settle();
+        expect_current(tags[0], $sformatf("case 3 round %0d invalidated page", round));
+        hit_latency_is_error = 1;
+        for (int i = 0; i < 4; i++)
+          for (int p = 0; p < 4; p++)
+            if (!(i == target && p == round % 2))
+              void'(model::send_request(model::devices[i].rid, 0, 0, {16'd0, model::device_pages[i][p]}, ACC_READ, 1));
+        settle();
+        hit_latency_is_error = 0;
+      end
+    end
+    $display("case 3: walk beat from the descriptor line's beat (cycles:count)%s", histogram(gaps));
+    if (adjacent < 4)
+      model::report_error($sformatf("case 3: only %0d rounds with the two beats in consecutive transfers", adjacent));
+  endtask
+
+  // Case 4: a reset of one domain during a register access, at every cycle offset around the acknowledge.
+  longint cfg_req_rise = 0;
+  longint cfg_ack_rise = 0;
+  logic   cfg_req_seen = 1'b0;
+  logic   cfg_ack_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (cfg_req && !cfg_req_seen)
+      cfg_req_rise = model::cycle_now;
+    if (cfg_ack && !cfg_ack_seen)
+      cfg_ack_rise = model::cycle_now;
+    cfg_req_seen <= cfg_req;
+    cfg_ack_seen <= cfg_ack;
+  end
+
+  task automatic core_reset_at(real phase, int hold_cycles);
+    #(core_period_ns * phase);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_assert_cycle = model::cycle_now;
+    forget_core_state();
+    repeat (hold_cycles) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b1;
+    core_release_cycle = model::cycle_now;
+    core_in_reset = 1'b0;
+  endtask
+
+  // Registers that a misdirected write could reach, with the values they must hold.
+  task automatic expect_others(bit [15:0] target, bit programmed, string label);
+    bit [15:0] addresses[4] = '{REG_CTX_BASE_LO, REG_CTX_BASE_HI, REG_PQ_BASE_LO, REG_IQ_TAIL};
+    bit [31:0] values[4] = '{programmed ? {CTX_TABLE_PAGE[19:0], 12'd0} : 32'h0, 32'h0,
+                             programmed ? {PQ_PAGE[19:0], 12'd0} : 32'h0, 32'h0};
+    bit [31:0] value;
+    foreach (addresses[i])
+      if (addresses[i] != target) begin
+        reg_read(addresses[i], value);
+        if (value != values[i])
+          model::report_error($sformatf("%s: register %04h reads %08h, expected %08h", label, addresses[i], value, values[i]));
+      end
+  endtask
+
+  // A late second copy of the interrupted write would overwrite the value written after it.
+  task automatic expect_no_replay(bit [15:0] target, bit [31:0] after, string label);
+    bit [31:0] value;
+    reg_write(target, after);
+    reg_read(target, value);
+    wait_cycles(80);
+    reg_read(target, value);
+    if (value != after)
+      model::report_error($sformatf("%s: register %04h reads %08h after a later write of %08h", label, target, value, after));
+  endtask
+
+  task automatic core_reset_sweep();
+    int ack_delay;
+    bit [31:0] value;
+    bit ok;
+    bit [31:0] programmed = {CTX_TABLE_PAGE[19:0], 12'd0};
+    reg_write(REG_PQ_BASE_HI, 32'h0);
+    ack_delay = int'(cfg_ack_rise - cfg_req_rise);
+    $display("case 4: cfg_ack rises %0d core cycles after cfg_req", ack_delay);
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset <= ack_delay + 8; offset++) begin
+        bit [31:0] pattern = 32'h0000_5a00 + 32'(offset);
+        string label = $sformatf("case 4 core reset %0d cycles into an access, write %0d", offset, write);
+        int phase;
+        settle();
+        drain_writes();
+        cfg_since_fall = 0;
+        cfg_ack_phase = -1;
+        fork
+          cfg.access(write[0], write ? REG_PQ_BASE_HI : REG_CTX_BASE_LO, pattern, value, ok);
+          begin
+            wait (cfg_req);
+            repeat (offset) @(posedge core_clk);
+            core_reset_at(offset % 2 ? 0.2 : 0.7, 5);
+          end
+        join
+        phase = cfg_ack_phase;
+        if (!ok) begin
+          model::report_error($sformatf("%s: the access never completed", label));
+          continue;
+        end
+        // Phase 0 or 1 (cfg_ack before C3): the access was performed on the old values, before the reset.
+        // Phase 2: it was held and performed on the reset values. A write acknowledged at C1 or C2 may
+        // also be performed again just after the reset, which leaves the same value as performing it once.
+        if (!write && value != (phase < 2 ? programmed : 32'h0))
+          model::report_error($sformatf("%s: read returned %08h with cfg_ack raised in phase %0d", label, value, phase));
+        wait_cycles(8);
+        if (write) begin
+          expect_others(REG_PQ_BASE_HI, 0, label);
+          reg_read(REG_PQ_BASE_HI, value);
+          if (phase == 0 && value != 32'h0 || phase == 1 && value != 32'h0 && value != pattern || phase == 2 && value != pattern)
+            model::report_error($sformatf("%s: PQ_BASE_HI reads %08h after the reset with cfg_ack raised in phase %0d", label, value,
+                                          phase));
+          expect_no_replay(REG_PQ_BASE_HI, 32'h0000_00a5 + 32'(offset), label);
+        end
+        program_queues();
+        enable(1, 1, 1);
+        reg_write(REG_PQ_BASE_HI, 32'h0);
+        check_errors();
+      end
+  endtask
+
+  task automatic cfg_reset_sweep();
+    bit [31:0] value;
+    bit ok;
+    bit [31:0] previous = 32'h0;
+    bit [31:0] programmed = {CTX_TABLE_PAGE[19:0], 12'd0};
+    int ack_cycles = int'(cfg_ack_rise - cfg_req_rise + 4) / 5 + 2;
+    for (int held = 0; held < 2; held++)
+      for (int offset = 0; offset <= ack_cycles; offset++)
+        for (int phase = 0; phase < 2; phase++) begin
+          bit [31:0] pattern = 32'h0000_3c00 + 32'(16 * offset + 4 * held + phase);
+          string label = $sformatf("case 4 cfg reset %0d cfg cycles into a write, phase %0d, master holding cfg_req %0d",
+                                   offset, phase, held);
+          fork
+            cfg.access(1, REG_PQ_BASE_HI, pattern, value, ok);
+            begin
+              wait (cfg_req);
+              repeat (offset) @(posedge cfg_clk);
+              #(phase ? 3.7 : 1.3);
+              cfg_rst_n = 1'b0;
+              cfg.abort = !held;
+              repeat (4) @(posedge cfg_clk);
+              #1.1;
+              cfg_rst_n = 1'b1;
+              cfg.abort = 0;
+            end
+          join
+          if (held && !ok)
+            model::report_error($sformatf("%s: the held write was never acknowledged", label));
+          // other registers first, so that a stale acknowledge cannot pass for the target's value
+          expect_others(REG_PQ_BASE_HI, 1, label);
+          reg_read(REG_PQ_BASE_HI, value);
+          if (value != pattern && (held || value != previous))
+            model::report_error($sformatf("%s: PQ_BASE_HI reads %08h, expected %08h%s", label, value, pattern,
+                                          held ? "" : $sformatf(" or %08h", previous)));
+          expect_no_replay(REG_PQ_BASE_HI, pattern ^ 32'h0000_ffff, label);
+          previous = pattern ^ 32'h0000_ffff;
+          check_errors();
+        end
+    reg_write(REG_PQ_BASE_HI, {16'd0, PQ_PAGE[35:20]});
+  endtask
+
+  // Case 5: rp_ats_inv_ready is low while dropped last-in-group requests arrive one a cycle, with the
+  // queue in memory empty or full, up to the total page request allocation of 128 outstanding requests.
+  // Each must be answered exactly once when the port opens.
+  localparam int PRQ_ALLOCATION = 128;
+
+  task automatic auto_response_burst(int size, int first, bit consume, string label);
+    bit [127:0] burst[$];
+    int missing = 0;
+    ats_ready_percent = 0;
+    wait_cycles(6);
+    auto_responses = 0;
+    for (int k = 0; k < size; k++) begin
+      bit [127:0] request = model::make_page_request(16'h0200 + 16'(first + k), k % 2, 20'(5 * (first + k)), 1,
+                                                     9'(first + k), 52'(36'h0_0050_0000 + first + k), 25'(k));
+      burst.push_back(request);
+      prq_queue.push_back(request);
+    end
+    while (prq_queue.size() > 0)
+      @(posedge core_clk);
+    wait_cycles(40);
+    if (auto_responses != 0)
+      model::report_error($sformatf("%s: %0d responses sent with rp_ats_inv_ready low", label, auto_responses));
+    ats_ready_percent = 100;
+    if (consume)
+      prq_consume_all();
+    wait_cycles(60 + 4 * size);
+    foreach (burst[k])
+      foreach (prq_pending[i])
+        if (prq_pending[i] == burst[k]) begin
+          missing++;
+          if (missing <= 3)
+            model::report_error($sformatf("%s: no page group response for requester %04h PASID %b/%05h PRGI %03h", label,
+                                          burst[k][15:0], burst[k][36], burst[k][35:16], burst[k][46:38]));
+        end
+    if (auto_responses != size)
+      model::report_error($sformatf("%s: %0d automatic responses for %0d dropped last requests (%0d missing)", label,
+                                    auto_responses, size, missing));
+  endtask
+
+  task automatic case_auto_responses();
+    int sizes[5] = '{5, 8, 16, 32, PRQ_ALLOCATION};
+    int in_memory = (4 << pq_size_code) - 1;
+    int stored = 40;
+
+    // page requests disabled, nothing else outstanding
+    enable(1, 1, 0);
+    foreach (sizes[s])
+      auto_response_burst(sizes[s], 40 * s, 0, $sformatf("case 5 PRE clear, burst of %0d", sizes[s]));
+
+    // the queue in memory full and requests stored on chip; the burst takes the rest of the allocation
+    enable(1, 1, 1);
+    for (int n = 0; n < in_memory; n++)
+      prq_queue.push_back(model::page_request(4000 + n, 0));
+    wait_cycles(300);
+    for (int n = 0; n < stored; n++)
+      prq_queue.push_back(model::page_request(4100 + n, 0));
+    wait_cycles(200);
+    enable(1, 1, 0);
+    auto_response_burst(PRQ_ALLOCATION - in_memory - stored, 300, 1,
+                        $sformatf("case 5 queue in memory full, %0d stored, burst of %0d", stored,
+                                  PRQ_ALLOCATION - in_memory - stored));
+    enable(1, 1, 1);
+    prq_settle(1);
+    reg_write(REG_STATUS, 32'h2);
+    prq_dropped = 0;
+  endtask
+
+  // Directed cases for mutants that the other runs let through.
+  // Three requesters share one context-cache set from separate context lines. A fill takes the lowest
+  // invalid way, so the second requester must not evict the first.
+  task automatic case_context_ways();
+    bit [15:0] rids[3] = '{16'h7000, 16'h7041, 16'h7082};
+    int        indexes[3];
+    bit [35:0] page = 36'h0_0d00_0042;
+    bit [41:0] lines[3];
+    int        reads_before[3];
+    int        refetched = 0;
+    foreach (rids[k]) begin
+      indexes[k] = model::add_device(rids[k], 1, 0, 16'h0700 + 16'(k));
+      model::map_device(indexes[k], page, 1);
+      lines[k] = line_of({CTX_TABLE_PAGE, 12'd0} + 48'(rids[k]) * 16);
+    end
+    for (int round = 0; round < 4; round++) begin
+      flush_all();
+      for (int k = 0; k < 2; k++) begin
+        void'(model::send_request(rids[k], 0, 0, {16'd0, page}, ACC_READ, 1));
+        settle();
+      end
+
+      // both stay cached and hit
+      foreach (lines[k])
+        reads_before[k] = line_requests.exists(lines[k]) ? line_requests[lines[k]] : 0;
+      hit_latency_is_error = 1;
+      for (int n = 0; n < 4; n++)
+        void'(model::send_request(rids[(n + round) % 2], 0, 0, {16'd0, page}, n % 2 ? ACC_ATS : ACC_READ, 1));
+      settle();
+      hit_latency_is_error = 0;
+      for (int k = 0; k < 2; k++)
+        if ((line_requests.exists(lines[k]) ? line_requests[lines[k]] : 0) != reads_before[k])
+          model::report_error($sformatf("context ways: requester %04h context read again with a free way in its set", rids[k]));
+
+      // a third requester replaces exactly one of them
+      void'(model::send_request(rids[2], 0, 0, {16'd0, page}, ACC_READ, 1));
+      settle();
+      foreach (lines[k])
+        reads_before[k] = line_requests.exists(lines[k]) ? line_requests[lines[k]] : 0;
+      void'(model::send_request(rids[2], 0, 0, {16'd0, page}, ACC_READ, 1));
+      settle();
+      void'(model::send_request(rids[round % 2], 0, 0, {16'd0, page}, ACC_READ, 1));
+      void'(model::send_request(rids[1 - round % 2], 0, 0, {16'd0, page}, ACC_ATS, 1));
+      settle();
+      if ((line_requests.exists(lines[2]) ? line_requests[lines[2]] : 0) != reads_before[2])
+        model::report_error("context ways: the requester filled last was not kept");
+      refetched = 0;
+      for (int k = 0; k < 2; k++)
+        if ((line_requests.exists(lines[k]) ? line_requests[lines[k]] : 0) != reads_before[k])
+          refetched++;
+      if (refetched != 1)
+        model::report_error($sformatf("context ways: %0d of the two older requesters refetched after one replacement", refetched));
+    end
+  endtask
+
+  // Nested and first-stage leaves of every size at both stages, walked on every context.
+  task automatic case_leaf_sizes();
+    int nested = model::add_device(16'h7100, 3, 1, 16'h0710);
+    int first = model::add_device(16'h7108, 2, 1, 16'h0711);
+    bit [35:0] pages[$];
+    int owners[$];
+    for (int fs = 1; fs <= 3; fs++)
+      for (int ss = 1; ss <= 3; ss++) begin
+        bit [35:0] iova = 36'h0_0e00_0000 + 36'(3 * (fs - 1) + ss - 1) * 36'h4_0000 + 36'h123;
+        model::map_device(nested, iova, fs, ss);
+        pages.push_back(iova);
+        owners.push_back(nested);
+      end
+    for (int fs = 1; fs <= 3; fs++) begin
+      bit [35:0] iova = 36'h0_0f00_0000 + 36'(fs) * 36'h4_0000 + 36'h321;
+      model::map_device(first, iova, fs);
+      pages.push_back(iova);
+      owners.push_back(first);
+    end
+    fabric.read_latency_min = 20;
+    fabric.read_latency_max = 40;
+    for (int round = 0; round < 8; round++) begin
+      flush_all();
+      foreach (pages[i]) begin
+        int k = (i + round * 5) % pages.size();
+        device_t d = model::devices[owners[k]];
+        void'(model::send_request(d.rid, round % 2, round % 2 ? d.pasid1 : 20'd0, {16'd0, pages[k]},
+                                  round % 3 == 0 ? ACC_READ : ACC_ATS, 1));
+      end
+      settle();
+    end
+    fabric.read_latency_min = 3;
+    fabric.read_latency_max = 8;
+  endtask
+
+  // After a failed descriptor fetch or a bad descriptor type the queue stops until software clears IQE:
+  // the line is read once, and again only after the clear.
+  task automatic case_fetch_stop();
+    for (int kind = 0; kind < 4; kind++) begin
+      bit [41:0] iq_line;
+      int        reads;
+      int        stopped_at;
+      align_queue();
+      stopped_at = model::iq_tail;
+      iq_line = line_of({IQ_PAGE, 12'd0} + 48'(model::iq_tail) * 16);
+      forget_line(iq_line);
+      if (kind % 2 == 0) begin
+        model::read_error_line[iq_line] = kind == 0 ? 2'd2 : 2'd3;
+        void'(model::submit(model::desc_group_response(16'h0079, 0, 0, 9'(kind), 4'd1)));
+      end else begin
+        model::mem_write128({IQ_PAGE, 12'd0} + 48'(model::iq_tail) * 16, 128'(kind + 5));
+        model::iq_tail = (model::iq_tail + 1) % model::iq_entries();
+      end
+      ring();
+      wait_cycles(200);
+      reads = line_requests.exists(iq_line) ? line_requests[iq_line] : 0;
+      if (reads != 1)
+        model::report_error($sformatf("fetch stop: line read %0d times before IQE was cleared (round %0d, %0d fetch error, %0d bad type)",
+                                      reads, kind, 1 - kind % 2, kind % 2));
+      reg_expect(REG_STATUS, 32'h1, 32'h0000_000f);
+      reg_expect(REG_IQ_HEAD, stopped_at);
+
+      // software repairs the queue, then clears IQE
+      if (kind % 2 == 0) begin
+        model::read_error_line.delete(iq_line);
+      end else begin
+        bit [127:0] repaired = model::desc_group_response(16'h0079, 0, 0, 9'(kind), 4'd1);
+        model::mem_write128({IQ_PAGE, 12'd0} + 48'(stopped_at) * 16, repaired);
+        model::device_messages.push_back('{seq: model::desc_seq, message: model::expected_message(repaired), received: 0, itag: 0,
+                                           completed: 0});
+        model::desc_seq++;
+      end
+      reg_write(REG_STATUS, 32'h1);
+      wait_cycles(150);
+      reg_expect(REG_STATUS, 32'h0, 32'h0000_000f);
+      reg_expect(REG_IQ_HEAD, model::iq_tail);
+      if (model::message_next != model::device_messages.size())
+        model::report_error("fetch stop: the queue did not resume after IQE was cleared");
+    end
+  endtask
+
+  task automatic test_review_cases();
+    int only = -1;
+    void'($value$plusargs("case=%d", only));
+    watchdog_cycles = 400000;
+    pq_size_code = 2;
+    start_run();
+    program_queues();
+    enable(1, 1, 1);
+    model::build_world(4, 4);
+    fabric.read_latency_min = 3;
+    fabric.read_latency_max = 8;
+    warm_pages(4, 0);
+    watch_reads = 1;
+    keep_answers = 1;
+
+    // +case=N runs one case alone
+    if (only < 0 || only == 1) begin
+      case_begin("case 1: a request after a device invalidation joins no stale walk");
+      for (int round = 0; round < 4; round++)
+        stale_join_round(round);
+      case_end("case 1");
+    end
+    if (only < 0 || only == 2) begin
+      int offsets[10] = '{0, 4, 12, 40, 120, 200, 250, 262, 270, 320};
+      case_begin("case 2: nothing from the old table outlives a 256-set scan");
+      for (int round = 0; round < 9; round++)
+        scan_round_a(round);
+      foreach (offsets[i])
+        scan_round_b(i, offsets[i]);
+      case_end("case 2");
+    end
+    if (only < 0 || only == 3) begin
+      case_begin("case 3: a descriptor line and a walk read in consecutive R transfers");
+      case_back_to_back();
+      case_end("case 3");
+    end
+    if (only < 0 || only == 6) begin
+      case_begin("context-cache fill way");
+      case_context_ways();
+      case_end("context-cache fill way");
+    end
+    if (only < 0 || only == 7) begin
+      case_begin("leaf sizes at both stages on every walk context");
+      case_leaf_sizes();
+      case_end("leaf sizes");
+    end
+    if (only < 0 || only == 8) begin
+      case_begin("descriptor queue stop after an error");
+      case_fetch_stop();
+      case_end("descriptor queue stop");
+    end
+    if (only < 0 || only == 4) begin
+      case_begin("case 4: a reset of one domain during a register access");
+      core_reset_sweep();
+      cfg_reset_sweep();
+      if (early_acks > 0)
+        $display("case 4: cfg_ack raised before edge F + 4 after %0d core resets", early_acks);
+      case_end("case 4");
+    end
+    if (only < 0 || only == 5) begin
+      case_begin("case 5: dropped last requests against a stalled device port");
+      case_auto_responses();
+      case_end("case 5");
+    end
+    drain_writes();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2662,6 +3487,7 @@ module douro_iommu_tb;
       "random_ready":   test_random_ready();
       "design_review":  test_design_review();
       "model_cases":    test_model_cases();
+      "review_cases":   test_review_cases();
       default:          fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

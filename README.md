@@ -48,6 +48,8 @@ Icarus Verilog, KLayout, and rumur (Debian package, for `make model` only).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing test: lock, design, bench, coverage and mutants, the flow through global placement with its checks, sign-off's early checks, and the project's own checks |
+| `make signoff` | rebuilds the block to GDS in `build/`, runs `signoff run signoff/douro_iommu.toml` in both modes at every corner, then the project's own checks on the result |
+| `make gds` | synthesis, floorplan, placement, clock tree, global and detailed route, fill and GDS in `build/`, a database saved after each stage |
 | `make place` | synthesis, floorplan, global and detailed placement in `build/` |
 | `make ci-place` | the flow through global placement with the setup, constraint, macro, supply and floorplan checks |
 | `make model` | the two Murphi models of the invalidation protocol (about five minutes, outside CI) |
@@ -67,6 +69,9 @@ per item and fails on a miss or on any missing input.
 - `checks/xprop/run.sh`: a four-state Icarus simulation of the RTL in which no
   valid, ready, acknowledge, epoch or scan output is unknown after reset, with
   both resets and with each reset held alone.
+- `checks/reset_use/check.py`: every flop that a reset synchronizer reaches in
+  a domain that keeps running while that reset asserts takes it through a flop
+  of its own, so that assertion is synchronous there too.
 - `checks/timing_targets.sh DATABASE [SPEF]`: clock skew and insertion delay,
   port-register spread per interface, hold-buffer area, SLVT share and
   utilization, at the slow corner.

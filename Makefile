@@ -19,7 +19,7 @@ SYNTH_INPUTS        = $(wildcard rtl/*.v) flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS    = $(DESIGN_CONFIG) flow/sdc/douro_iommu.sdc flow/macros.tcl flow/scan_replace.tcl flow/pdn.tcl flow/ir_estimate.tcl flow/power_sources.tcl
 GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/pins.tcl
 PLACE_INPUTS        = flow/report_place.tcl
-CTS_INPUTS          = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/scan_reorder.tcl
+CTS_INPUTS          = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl
 GRT_INPUTS          = flow/grt_pre.tcl
 FINAL_INPUTS        = flow/final_pre.tcl
 

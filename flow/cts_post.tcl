@@ -1,14 +1,23 @@
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree net above the leaf
-# buffers next to it. Its clock then arrives 10 to 40 ps before the registers that drive its
-# inputs, which costs the address path little and spares hold buffers on its write data. A pin hung
-# straight on a tree net loads it with 25 fF and long wire, and slowed it by 200 ps. Fed two levels
-# up, one SRAM came 170 ps early where a leaf hangs high in the tree.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree two levels above the
+# leaf buffers next to it. Its clock then arrives about one buffer (30 to 40 ps) before the registers
+# that drive its inputs, which costs the address path little and spares hold buffers on its write
+# data. A pin hung straight on a tree net loads it with 25 fF and long wire, and slowed it by 200 ps.
 proc clock_buffer_output {iterm} {
   set inst [$iterm getInst]
   if {![string match BUF* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} { return "" }
   foreach other [$inst getITerms] {
     if {[$other isOutputSignal]} { return [$other getNet] }
+  }
+  return ""
+}
+
+proc driving_buffer_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+    return [[$inst findITerm A] getNet]
   }
   return ""
 }
@@ -58,6 +67,9 @@ foreach {inst_name net_name} $::sram_clocks {
       }
     }
   }
+  set upper [driving_buffer_input $source]
+  if {$upper ne "" && $upper ne "NULL"} { set source $upper }
+
   set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$index"]
   set net [odb::dbNet_create $block "sram_clknet_$index"]
   $net setSigType CLOCK
@@ -78,8 +90,6 @@ source $::env(DOURO_SDC)
 
 source [file join [file dirname [info script]] cts_balance.tcl]
 balance_leaves core_clk BUFx4_ASAP7_75t_SL 15 3
-estimate_parasitics -placement
-source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb

@@ -26,8 +26,10 @@ for index in "${!order[@]}"; do
   fi
 done
 
-# The command carries the flow variables, so a changed setting counts as a changed input.
-hash=$( { printf '%s\n' "$previous" "$command"
+# The command carries the flow variables, so a changed setting counts as a changed input. The
+# build folder's own path is left out, so that a folder reached by another path is still current.
+key=${command//$build/BUILD}
+hash=$( { printf '%s\n' "$previous" "$key"
   for file in $(printf '%s\n' $inputs | sort); do printf '%s\n' "$file"; cat "$file"; done
 } | sha256sum | cut -c1-64)
 

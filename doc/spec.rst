@@ -863,8 +863,9 @@ Outline
 ~~~~~~~
 
 The outline is the synthesized area of cells and macros at 52% utilization,
-about 1.6:1 wide, and is fixed at RTL freeze. The present outline follows the
-synthesis with six walk contexts.
+about 1.6:1 wide, and is fixed at RTL freeze. The frozen outline follows the
+synthesis with six walk contexts: a die of 268.326 x 169.29 um (45,425 um2)
+and a core of 264.006 x 164.97 um (43,553 um2), 2.16 um in from each edge.
 
 .. list-table:: Macro area from the LEF sizes
    :header-rows: 1
@@ -995,27 +996,41 @@ the end of the macro row.
 Clock tree
 ----------
 
-``core_clk`` enters at the northwest corner from the die spine and goes
-straight to the middle of a trunk of strong buffers on M6/M7. The trunk runs
-east and west along the south edge of the macro row, and the west and east
-edges see the same trunk delay. The tree is built from the trunk's taps, with
-the clock gates placed near the taps. The SRAM clock pins are left off the tree
-during CTS and hung on the register tree afterwards, at a planned arrival (see
-Hold buffers below). ``cfg_clk`` has its own small tree near the south edge.
+``core_clk`` enters at the northwest corner from the die spine. The tree
+builder drives it straight to the root of the tree in the middle of the sinks,
+where it splits into a register tree and a tree of the clock gates. Each gate
+drives a small tree of its own, and the gates are clustered by eight within
+80 um so that the gate tree has no long wires. Clock buffers are SLVT
+``BUFx12`` with a ``BUFx16f`` root, and clock nets are routed on M5 to M7.
+``cfg_clk`` has its own small tree.
+
+The SRAM clock pins are left off the tree during CTS, because the tree builder
+would put them on a macro tree of their own. Each SRAM then gets a buffer of
+its own beside its clock pin, fed two levels above the nearest leaf buffers,
+so that its clock arrives about one buffer before the registers that drive its
+inputs (see Hold buffers below).
+
+After the tree is built, the leaf drivers that are early against the 90th
+percentile of the leaves at the slow corner get delay buffers at their inputs.
+The tree builder leaves the sinks in the macro channels and along the north
+band 60 to 90 ps later than the rest, and this narrows the skew without
+moving the latest sinks.
 
 The targets at the slow corner are a skew of 80 ps and an insertion delay of
 350 ps to every sink, the far east macros included. Registers on port paths
 must be within 25 ps of their mean arrival, against the sign-off window of
 50 ps.
 
-The far east tap is reached over about 210 um from the corner to the middle
-of the trunk and 130 um along it. With ``BUFx12`` trunk buffers and clock wires
-on M5 to M7 we expect about 300 ps of insertion in LVT for a tree of this
-size, which leaves about 50 ps under the cap. This is an estimate until the
-first clock tree.
+We planned a trunk of strong buffers along the south edge of the macro row
+and expected about 300 ps of insertion. The trunk was not built, because the
+stock tree builder takes its taps only as separate trees and then leaves the
+gated branches unbalanced. The tree as built has about ten stages from the
+port to a register, and its earliest register is at about 340 ps at the slow
+corner, so the insertion target is missed. The trials are recorded in run
+cts-01 and the measured figures in the table at the end.
 
-A trunk fed from its west end would fail the port-register window. The east
-taps would be about 85 ps later at SS, and with 80 ps of skew the 497 west
+A tree fed from the west end would fail the port-register window. The east
+sinks would be about 85 ps later at SS, and with 80 ps of skew the 497 west
 port registers at 0 ps and the 920 east ones at +80 ps would have a mean of
 +52 ps, which puts every west register outside the 50 ps window.
 
@@ -1281,7 +1296,8 @@ gives the same 40 ps to L2. The share is counted at the first clock tree.
 Vt
 ~~
 
-Flops, clock buffers and most logic are LVT. SLVT is used only where repair
+Flops and most logic are LVT. Clock buffers are SLVT, which took 60 ps off
+the insertion delay (run cts-01). Elsewhere SLVT is used only where repair
 needs it, at most 32% of cells, counted by the project's own script.
 
 Throughput and sizing
@@ -1296,6 +1312,15 @@ That synthesis gave 75,386 cells at eight contexts and 70,270 at six (run
 synth-01), about 2,560 cells a context. Both counts are above 50,000, so
 ``WALK_CONTEXTS`` is 6, the lowest allowed value, and the capability register
 reports 6.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d7c639a. It carries the fixes for the second
+review's cases and the last timing restructure of the walk cache, and its bench
+passes every run (``signoff run --only bench,coverage,mutants`` on commit
+f1764e5). From here an RTL change needs a reason from a report, a review or a
+failing test, and the reason is recorded with the change in this section.
 
 B0 revision
 -----------
@@ -1358,8 +1383,8 @@ is measured, the estimate above stands.
      - synth-01
    * - core outline at RTL freeze
      - 257.3 x 160.8 um
-     - 264.0 x 165.0 um (not frozen yet)
-     - place-02
+     - 264.0 x 165.0 um, frozen
+     - place-02, full-01
    * - static IR drop, worst rail
      - 1.9%
      - 1.97% (VSS, slow corner), 1.63% (VSS, typical corner), estimates

@@ -70,3 +70,13 @@ tie cells; area is the standard-cell area after placement.
      - not run
      - 73,341 at synthesis
      - 24,692 with macros (56.7%)
+   * - cts-01
+     - e3347ff to 0d3b055
+     - clock tree trials
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see the record

@@ -1,4 +1,5 @@
 include = ["signoff/douro_iommu.limits.toml", "signoff/douro_iommu.sources.toml"]
+patience = 3
 design = "design.json"
 
 [files]

@@ -10,10 +10,15 @@ at 1.0 GHz with 11 SRAM macros.
 
 ![Placed layout](runs/place-04/layout.png)
 
-**Status: not signed off.** The block has been taken through detailed
-placement. Clock tree, routing, GDS and the full sign-off run have not been
-run yet, so every layout, timing and power figure below is a placement-stage
-estimate, and the open items stand in `signoff/pending`.
+The RTL is frozen at commit d7c639a. From there an RTL change needs a reason
+from a report, a review or a failing test, recorded with it in the
+specification.
+
+**Status: not signed off.** The RTL is frozen (commit d7c639a). The flow
+runs to GDS, and the first full run of the frozen RTL (full-01) had reached
+detailed routing when this was written; its sign-off has not been run, so the
+layout, timing and power figures below are from placement and the clock tree,
+and the open items stand in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -23,17 +28,18 @@ estimate, and the open items stand in `signoff/pending`.
 | Intake stalls in the all-hit phase | 0 | 0 | bench `test=workload`, `.ci/run` on ff6705b |
 | Response gaps in the all-hit phase | 0 | 0 | bench `test=workload`, `.ci/run` on ff6705b |
 | Walks in flight | `WALK_CONTEXTS` (6) | 6 | bench `test=workload`, `.ci/run` on ff6705b |
-| Cells | about 50,000 (ceiling 100,000) | 73,341 at synthesis, `WALK_CONTEXTS` = 6 | place-03 (e3f9038) |
-| Utilization | 52% at the outline | 52.5% at synthesis, 56.7% placed | place-03 (e3f9038) |
-| Setup at SS, 1.0 GHz | WNS 0 | -42.9 ps placed, ideal clocks (2 endpoints) | place-04 (6d1a1fd) |
+| Cells | about 50,000 (ceiling 100,000) | 72,508 at synthesis, 93,687 after the clock tree, `WALK_CONTEXTS` = 6 | full-01 (d7c639a RTL) |
+| Utilization | 52% at the outline | 57% placed, 60.3% after the clock tree | full-01 (f4d40c5) |
+| Setup at SS, 1.0 GHz | WNS 0 | 0.0 ps placed, ideal clocks | full-01 (d7c639a RTL, f4d40c5 flow) |
 | Hold at SS and FF | 5 ps uncertainty | -11.2 ps at FF, ideal clocks (SRAM write data) | place-04 (6d1a1fd) |
 | Max transition | 150 ps data, 60 ps clock | not run | |
-| Clock skew, insertion | 80 ps, 350 ps | not run | |
-| Hold buffers | at most 6% of cell area | not run | |
-| SLVT share | at most 32% of cells | 0.04% placed (32 of 78,856 cells) | place-03 (e3f9038) |
+| Clock skew, insertion | 80 ps, 350 ps | 171.1 ps, 470.6 ps after the clock tree (placement parasitics) | full-01 (f4d40c5) |
+| Port-register window | 25 ps from the mean | rp_ 29.0, axi_ 22.0, cfg_ 9.2 ps after the clock tree | full-01 (f4d40c5) |
+| Hold buffers | at most 6% of cell area | 6.5% after the clock tree (11,250 buffers) | full-01 (f4d40c5) |
+| SLVT share | at most 32% of cells | 4.4% after the clock tree (clock buffers are SLVT) | full-01 (f4d40c5) |
 | Static IR drop | at most 2% per rail | 1.97% VSS, 1.34% VDD at the slow corner (floorplan estimate) | place-04 (6d1a1fd) |
-| Coverage | 90% lines and branches | passes | `.ci/run` on ff6705b |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `.ci/run` on ff6705b |
+| Coverage | 90% lines and branches | passes | `signoff run --only ...,coverage` on f1764e5 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `signoff run --only ...,mutants` on f1764e5 |
 | Protocol model check | no error | no error | `make model` on 90cd885 |
 
 ## Tools

@@ -218,8 +218,8 @@ Covering runs
 -------------
 
 The status of each run is the result of its latest run. The bench runs were
-last made on commit e3f9038 (``signoff run --only bench``), the models on
-commit 90cd885 (``make model``). A run that has not been made reads "not yet
+last made on commit f1764e5 (``signoff run --only bench,coverage,mutants``),
+the models on commit 90cd885 (``make model``). A run that has not been made reads "not yet
 run".
 
 .. list-table::
@@ -263,11 +263,16 @@ run".
      - DR-4, F1, F2
      - passes
    * - IR estimate at the floorplan
-     - DR-10
+     - DR-10 (estimate)
      - 1.34% VDD, 1.97% VSS at the slow corner (estimate, place-04)
    * - port-register window at the first clock tree
      - DR-11
-     - not yet run
+     - misses on rp\_: 29.0 ps against 25 (axi\_ 22.0, cfg\_ 9.2 ps), full-01
+       after the clock tree; 21.3 ps in the trial full-02
    * - hold-buffer share at the first clock tree
      - DR-13
-     - not yet run
+     - misses: 6.5% against 6% (11,250 buffers), full-01 after the clock
+       tree; 5.8% in the trial full-02
+   * - static IR drop per rail at sign-off
+     - DR-10
+     - not yet run on a routed database

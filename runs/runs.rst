@@ -80,3 +80,23 @@ tie cells; area is the standard-cell area after placement.
      - 
      - 
      - see the record
+   * - full-01
+     - d7c639a RTL, f4d40c5 flow
+     - detailed route (in progress)
+     - 0.0 (placed)
+     - 0.0 (placed)
+     - -11.6 (placed)
+     - 0
+     - not yet
+     - 72,508 at synthesis, 93,687 after the tree
+     - 60.3% after the tree
+   * - full-02
+     - d7c639a RTL, 0d3b055 flow
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 91,288 after the tree
+     - 59.9% after the tree

@@ -57,5 +57,18 @@ The stage's worst hold path before repair was a shift path into
 different leaf buffers. Run full-02 tried a second stitch by clock arrival
 (see cts-01).
 
-Not run at the time of this record: detailed routing to its end, fill, the
-final report, GDS, and the sign-off run.
+Detailed routing
+----------------
+
+The router's first pass took about 100 minutes at eight threads and 32 GB,
+and ended with 45,955 violations; the second pass had just started when the
+run was stopped with the session. That count is high for a design with no
+global-route overflow. The layout picture shows why we suspect the placement:
+the cells are packed at the target density of 0.62 into one band south of the
+macro row and into the macro channels, where the router meets the SRAM pins,
+while a fifth of the core stays empty. A lower density target, and blockages
+in the channels, are the first things to judge at global route for the next
+layout.
+
+Not run: detailed routing to its end, fill, the final report, GDS, and the
+sign-off run.

@@ -82,12 +82,12 @@ tie cells; area is the standard-cell area after placement.
      - see the record
    * - full-01
      - d7c639a RTL, f4d40c5 flow
-     - detailed route (in progress)
+     - detailed route, first pass (stopped)
      - 0.0 (placed)
      - 0.0 (placed)
      - -11.6 (placed)
      - 0
-     - not yet
+     - 45,955 after the first pass
      - 72,508 at synthesis, 93,687 after the tree
      - 60.3% after the tree
    * - full-02

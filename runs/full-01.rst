@@ -63,7 +63,19 @@ Detailed routing
 The router's first pass took about 100 minutes at eight threads and 32 GB,
 and ended with 45,955 violations; the second pass had just started when the
 run was stopped with the session. That count is high for a design with no
-global-route overflow. The layout picture shows why we suspect the placement:
+global-route overflow. Two thirds of it is on M2 and M3, mostly end-of-line
+keep-out, shorts and spacing:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    550      0    231      0    149      0     26      0
+   EOL                  0      0   2681      0    690      0    475      0     45      0     15      0      1
+   Metal Spacing       68      0   1243      0   2823      0    790      0    291      0    190      0      9
+   Recheck             27      0   4689      0   3417      0   1343      0    406      0     92      0      4
+   Short                0      1   4752    215   1310     55    803     38    188     36    298      5      3
+   eolKeepOut           0      0  13179      0   2406      0   2081      0    264      0     60      0      6
+ The layout picture shows why we suspect the placement:
 the cells are packed at the target density of 0.62 into one band south of the
 macro row and into the macro channels, where the router meets the SRAM pins,
 while a fifth of the core stays empty. A lower density target, and blockages

@@ -9,6 +9,11 @@ slow corner from ``checks/timing_targets.sh`` with placement parasitics and
 clock wires estimated on M5, where the flow routes them. The SRAMs count as
 sinks.
 
+.. image:: cts-01/layout.png
+   :width: 480
+
+The picture is the last trial's database (SLVT tree with leaf balancing).
+
 Cause and fix
 -------------
 

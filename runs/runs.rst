@@ -70,6 +70,16 @@ tie cells; area is the standard-cell area after placement.
      - not run
      - 73,341 at synthesis
      - 24,692 with macros (56.7%)
+   * - route-01
+     - 6d1a1fd RTL, e3347ff flow
+     - global route, timing repair (stopped)
+     - 0.0 (after the tree)
+     - 
+     - 0.0 (after the tree)
+     - 0
+     - not run
+     - 92,667 after the tree
+     - 
    * - cts-01
      - e3347ff to 0d3b055
      - clock tree trials

@@ -8,7 +8,7 @@ queues page requests to memory, and runs queued invalidation with ATS
 invalidations to devices and write-ordering waits. It is one flat ASAP7 block
 at 1.0 GHz with 11 SRAM macros.
 
-![Placed layout](runs/place-04/layout.png)
+![Layout after the clock tree, run full-01](runs/full-01/layout_cts.png)
 
 The RTL is frozen at commit d7c639a. From there an RTL change needs a reason
 from a report, a review or a failing test, recorded with it in the

@@ -24,14 +24,14 @@ and the open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 8 cycles | 7 | bench `test=workload`, `.ci/run` on ff6705b |
-| Intake stalls in the all-hit phase | 0 | 0 | bench `test=workload`, `.ci/run` on ff6705b |
-| Response gaps in the all-hit phase | 0 | 0 | bench `test=workload`, `.ci/run` on ff6705b |
-| Walks in flight | `WALK_CONTEXTS` (6) | 6 | bench `test=workload`, `.ci/run` on ff6705b |
+| Hit latency | at most 8 cycles | 7 | bench `test=workload`, `signoff run --only bench` on f1764e5 |
+| Intake stalls in the all-hit phase | 0 | 0 | bench `test=workload`, `signoff run --only bench` on f1764e5 |
+| Response gaps in the all-hit phase | 0 | 0 | bench `test=workload`, `signoff run --only bench` on f1764e5 |
+| Walks in flight | `WALK_CONTEXTS` (6) | 6 | bench `test=workload`, `signoff run --only bench` on f1764e5 |
 | Cells | about 50,000 (ceiling 100,000) | 72,508 at synthesis, 93,687 after the clock tree, `WALK_CONTEXTS` = 6 | full-01 (d7c639a RTL) |
 | Utilization | 52% at the outline | 57% placed, 60.3% after the clock tree | full-01 (f4d40c5) |
 | Setup at SS, 1.0 GHz | WNS 0 | 0.0 ps placed, ideal clocks | full-01 (d7c639a RTL, f4d40c5 flow) |
-| Hold at SS and FF | 5 ps uncertainty | -11.2 ps at FF, ideal clocks (SRAM write data) | place-04 (6d1a1fd) |
+| Hold at SS and FF | 5 ps uncertainty | -11.6 ps at FF placed, ideal clocks (SRAM write data); 0.0 ps with a 10 ps margin after the clock-tree repair (placement parasitics); routed hold not run | full-01 (f4d40c5) |
 | Max transition | 150 ps data, 60 ps clock | not run | |
 | Clock skew, insertion | 80 ps, 350 ps | 171.1 ps, 470.6 ps after the clock tree (placement parasitics) | full-01 (f4d40c5) |
 | Port-register window | 25 ps from the mean | rp_ 29.0, axi_ 22.0, cfg_ 9.2 ps after the clock tree | full-01 (f4d40c5) |

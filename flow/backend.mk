@@ -4,12 +4,17 @@
 # (the builder chose 10 within 50) took the skew from 82.3 to 73.3 ps and the insertion delay
 # from 467.6 to 458.4 ps at the slow corner, on the placement of full-03 (run cts-02). An own trunk
 # from the port and ribs in the macro channels were tried there too, and both added insertion delay.
+# The clock gates sit on a tree of their own, whose leaf nets the builder let span 168 um; they are
+# held to 30 um. The double-spaced rule on the upper clock nets is left off, since on the global
+# routes it made them detour round the supply straps (run cts-03).
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL \
-                                -sink_clustering_size 10 -sink_clustering_max_diameter 25
+                                -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
+                                -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
+                                -apply_ndr none
 export HOLD_SLACK_MARGIN      = 10
 
 # GLOBAL ROUTE

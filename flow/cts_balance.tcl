@@ -22,17 +22,20 @@ proc leaf_drivers {clock corner} {
   return $leaves
 }
 
-proc balance_leaves {clock cell step rounds} {
+# With ESTIMATE "global_routing" the leaves are judged on the global routes, which are routed again
+# around the new buffers in each round; PREFIX keeps the names of each stage's buffers apart.
+proc balance_leaves {clock cell step rounds {estimate placement} {prefix clkbal}} {
   set block [ord::get_db_block]
   set target ""
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$estimate
     set leaves [leaf_drivers $clock slow]
     set times [lsort -real [dict values $leaves]]
     # The target is set once: every buffer added upstream delays the rest too.
     if {$target eq ""} {
       set target [lindex $times [expr {int([llength $times] * 0.9)}]]
     }
+    if {$estimate eq "global_routing"} { global_route -start_incremental }
     set added 0
     dict for {name time} $leaves {
       set count [expr {int(($target - $time) / $step)}]
@@ -43,13 +46,74 @@ proc balance_leaves {clock cell step rounds} {
       for {set k 0} {$k < $count} {incr k} {
         # Without explicit names insert_buffer crashes in this build of OpenROAD.
         insert_buffer -buffer_cell $cell -load_pins $pin -location [lmap v [$inst getLocation] { expr {$v / 1000.0} }] \
-          -buffer_name "clkbal_${round}_$added" -net_name "clkbal_net_${round}_$added"
+          -buffer_name "${prefix}_${round}_$added" -net_name "${prefix}_net_${round}_$added"
         incr added
       }
     }
-    puts [format "CTS balance %s round %d: %d leaves from %.1f to %.1f ps, target %.1f, %d buffers" \
-      $clock $round [llength $times] [lindex $times 0] [lindex $times end] $target $added]
+    puts [format "CTS balance %s round %d (%s): %d leaves from %.1f to %.1f ps, target %.1f, %d buffers" \
+      $clock $round $estimate [llength $times] [lindex $times 0] [lindex $times end] $target $added]
+    if {$estimate eq "global_routing"} {
+      detailed_placement
+      global_route -end_incremental
+    }
     if {$added == 0} break
   }
-  detailed_placement
+  if {$estimate eq "placement"} { detailed_placement }
+}
+
+# LOCAL LEAF DRIVERS
+# A leaf buffer that the builder legalized out of a macro channel drives its registers across the
+# macros: in the tree of run cts-03 a BUFx16f 42 um west of twelve l1_result registers gave them 190 ps
+# of clock slew on the global routes. Where a leaf net's registers lie within SPREAD um of their
+# centre and its driver is more than DISTANCE um away, a buffer at that centre takes them over.
+proc local_leaf_drivers {cell distance spread} {
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2} continue
+    set leaf 1
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $loads {
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [$master isBlock]} { set leaf 0; break }
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    if {!$leaf} continue
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    set far 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {max($far, abs($x - $cx) + abs($y - $cy))}]
+    }
+    lassign [$driver getLocation] dx dy
+    set away [expr {(abs($dx - $cx) + abs($dy - $cy)) / 1000.0}]
+    if {$away <= $distance || $far / 1000.0 > $spread} continue
+    # The database's names carry the escapes that get_pins expects.
+    set pins {}
+    foreach iterm $loads {
+      lappend pins {*}[get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength $pins] != [llength $loads]} {
+      error "local_leaf_drivers: [llength $pins] of [llength $loads] sinks of [$net getName] found"
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]] \
+      -buffer_name "clklocal_$inserted" -net_name "clklocal_net_$inserted"
+    puts [format "CTS local driver: %d sinks of %s %.1f um from %s" [llength $loads] [$net getName] $away [$driver getName]]
+    incr inserted
+  }
+  puts "CTS local drivers: $inserted buffers"
 }

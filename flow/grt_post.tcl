@@ -3,6 +3,16 @@
 # gave -335.8 ps on the same database, on data nets whose routes run much longer than their
 # placement estimate (run full-04). Slew, load and setup are repaired here on the routes, so that
 # detailed routing starts with timing nearly met. Hold follows, with the margin of the tree stage.
+
+# CLOCK ON THE GLOBAL ROUTES
+# The tree was balanced on placement estimates. Its leaves are balanced again here on the routes that
+# they will have, and the port budgets, which follow the registers' mean arrival, are set again.
+set ::clock_tree_built 1
+source $::env(DOURO_SDC)
+source [file join [file dirname [info script]] cts_balance.tcl]
+balance_leaves core_clk BUFx4_ASAP7_75t_SL 15 2 global_routing grtbal
+source $::env(DOURO_SDC)
+
 estimate_parasitics -global_routing
 report_wns -max -digits 1
 report_tns -max -digits 1

@@ -1,5 +1,9 @@
 # CLOCK LAYERS
-set_routing_layers -clock M5-M7
+# The router keeps the upper clock nets on this range. On M5 to M7 alone, with the tree's double-spaced
+# rule, the nets below the clock gates detoured round the supply straps (a gate's 23 um net was
+# routed over 137 um), and skew on the global routes was 163.9 ps. With M4 added and no rule, the
+# same tree had 90.0 ps (run cts-03).
+set_routing_layers -clock M4-M7
 
 # LAYER ADJUSTMENTS
 # With 0.25 on every layer (the platform's), global routing used M2 to 47.7% and M3 to 40.7% while

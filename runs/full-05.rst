@@ -36,8 +36,16 @@ before it were not run twice.
        from -52.0 to -30.0 ns, while the WNS stayed at -154.1 ps on the scan
        input of ``u_walker.ctxf_entry[59]``
 
-The hold repair was still running when this record was written, so the run
-has no global-route database yet and no figure after repair.
+The hold repair was still running when this record was first written. It
+ended after 4,700 iterations and 7,788 s with WNS -48.0 ps and TNS -0.50 ns
+(RSZ-0064 on the same scan input), setup at -16.3 ps, and the stage wrote its
+database after 12,147 s.
+
+Detailed routing of that database (14 threads) reported 30,782 violations
+after the first pass (50 min; 9,982 of them M2 end-of-line keep-out) and
+4,908 after the second (about 75 min; peak memory 38 GB). It was stopped in
+the third pass to free the memory for full-06, so this run has no routed
+database.
 
 Finding
 -------
@@ -55,4 +63,4 @@ subtree from the tap, before the tree is built.
 Not run
 -------
 
-Detailed routing, the ECO stage, GDS and sign-off.
+Detailed routing to the end, the ECO stage, GDS and sign-off.

@@ -152,14 +152,34 @@ tie cells; area is the standard-cell area after placement.
      - see the record
    * - full-05
      - e3534e2 RTL, 6ae5103 and 5b577af flow
-     - global route, hold repair on the routes (running)
-     - -16.3 (global routes, after setup repair)
-     - 
-     - -154.1 (global routes, during hold repair)
+     - global route with repair; detailed routing stopped in its third pass
+     - -16.3 (global routes, after repair)
+     - -0.06
+     - -48.0 (global routes, after repair)
      - 0
-     - not run
+     - 4,908 after the second pass
      - 72,806 at synthesis
      - 
+   * - cts-03
+     - full-05's tree and trials on its placement
+     - tree, global route (judged, no repair)
+     - -95.0 (rule-free tree on the global routes, before repair)
+     - 
+     - -76.7 (same)
+     - 
+     - not run
+     - 
+     - 
+   * - full-06
+     - e3534e2 RTL, flow of this record's commit
+     - global route with repair; detailed routing running
+     - 0.0 (global routes, after repair)
+     - 0.0
+     - 0.0 (global routes, after repair)
+     - 0
+     - running
+     - 94,771 after global route
+     - 12,746.0
    * - b0-01
      - B0 ECO on a copy of full-03's final database
      - ECO repair both modes, routing (running)

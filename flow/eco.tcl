@@ -36,9 +36,58 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
+# CLOCK PIN SLEW
+# A leaf buffer that the tree builder legalized out of a macro channel drives its registers across
+# the macros; on full-06's global routes twelve l1_result registers had 152.6 ps of clock slew at
+# the slow corner. Register clock pins over LIMIT ps are gathered, per clock net, into groups
+# within RADIUS um of the group's first pin, and each group gets a buffer at its centre.
+proc split_slow_clock_leaves {limit radius cell} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set slow [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict lappend slow [[$iterm getNet] getName] $pin
+  }
+  set added 0
+  dict for {net_name pins} $slow {
+    while {[llength $pins] > 0} {
+      lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x0 y0
+      set group {}
+      set rest {}
+      set sx 0.0
+      set sy 0.0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        if {(abs($x - $x0) + abs($y - $y0)) / $dbu <= $radius} {
+          lappend group $pin
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        } else {
+          lappend rest $pin
+        }
+      }
+      set pins $rest
+      set cx [expr {$sx / [llength $group] / $dbu}]
+      set cy [expr {$sy / [llength $group] / $dbu}]
+      insert_buffer -buffer_cell $cell -load_pins $group -location [list $cx $cy] \
+        -buffer_name eco_clk_$added -net_name eco_clk_net_$added
+      puts [format "ECO: %d clock pins of %s to eco_clk_%d at (%.1f, %.1f)" [llength $group] $net_name $added $cx $cy]
+      incr added
+    }
+  }
+  puts "ECO: $added clock buffers for slow clock pins"
+}
+
 # REPAIR
 remove_fillers
+# The legalizer is set up before the first inserted buffer, which it places (a buffer inserted
+# before that stopped the tool in the legalizer with signal 8).
+detailed_placement
 global_route -start_incremental
+split_slow_clock_leaves 55 20 BUFx12_ASAP7_75t_SL
 repair_design_helper
 repair_timing_helper
 

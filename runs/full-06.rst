@@ -53,8 +53,43 @@ Of the 11,002 hold buffers, 4,601 drive a scan input and 3,839 drive another
 hold buffer; 743 drive a data input. Shift paths go from one register's QN
 straight to the next one's scan input, so they take most of the hold repair.
 
-Not run
--------
+Detailed routing
+----------------
 
-Detailed routing was started at the end of this record; its figures, the
-ECO stage, GDS and sign-off follow in this record when they exist.
+Fourteen threads, the router's normal passes, with nothing else routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time
+   * - 1
+     - 27,718 (M2 end-of-line keep-out and spacing most of them)
+     - 15.5 min
+   * - 2
+     - 4,285
+     - 15.6 min
+   * - 3
+     - 3,092
+     - 8.7 min
+   * - 4
+     - 55
+     - 3.5 min
+   * - 5 to 8
+     - 6, 5, 5, 0
+     - under 1 min each
+
+The router ended with no violations after 44 min (3,103 s), peak memory
+18.1 GB; antenna check found no net or pin violation, so no repair pass ran.
+The stage took 3,225 s with pin access and fill. full-05's database, routed
+beside the global-route repair of this run, had needed 50 min for its first
+pass alone (30,782 violations) and 38 GB.
+
+ECO stage
+---------
+
+On the routed database's extracted parasitics, before the ECO: setup WNS
+0.0 ps, hold WNS -46.9 ps (TNS -6.2 ns, 2,470 endpoints). No register clock
+pin was over 55 ps of slew on the extracted wires, so the clock-pin step
+added no buffer.

@@ -189,6 +189,14 @@ puts "ECO: $changed nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ROUTE
+# With the untouched nets' wires kept, the router took up every net's guide as well: its track
+# assignment held 806,623 wires, and its first pass stood at 1,451,176 violations at 40% (full-06).
+# Every signal net is therefore routed afresh from its guides, as in the B0 ECO; full-06's own
+# routing from guides took 44 minutes.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

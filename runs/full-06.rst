@@ -92,4 +92,53 @@ ECO stage
 On the routed database's extracted parasitics, before the ECO: setup WNS
 0.0 ps, hold WNS -46.9 ps (TNS -6.2 ns, 2,470 endpoints). No register clock
 pin was over 55 ps of slew on the extracted wires, so the clock-pin step
-added no buffer.
+added no buffer. The repair added 1,659 cells (136 of them at scan inputs)
+and brought hold to 0.0 ps in the ECO's timing, and 3,267 nets were to be
+routed again.
+
+- First attempt: the incremental global route stopped with GRT-0116
+  (congestion). The stage now allows it (commit 83911fe), as the B0 ECO does.
+- Second attempt: with the untouched nets' wires kept, the router took up
+  every net's guide (806,623 wires in track assignment) and stood at
+  1,451,176 violations at 40% of its first pass. It was stopped. The stage
+  now destroys every signal wire and routes from the guides, as the B0 ECO
+  does; that version has not run.
+
+The run went on without the ECO stage (``make gds ECO=0``), so its final
+database is the routed one with fill.
+
+Sign-off
+--------
+
+``signoff run signoff/douro_iommu.toml -j 13 --record`` on the final
+database (flow 83911fe, ECO off). Passed: lock, size, design, placement,
+structure, grid, crossings, equiv, bench, macros, coverage, parasitics,
+corners, gatesim, power, IR (VDD 1.75%, VSS 1.36%), mutants; routing, DRC
+and LVS pass outright, and fail only because their pending rows from
+full-03 stood (removed since).
+
+.. list-table:: Open items
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup func SS -19.2 ps, 69 of 40,590 endpoints
+       (``u_walker.start_entry[2]`` to ``u_walker.gen_context[4].rid[7]``);
+       output setup func SS -3.2 ps, 2 of 627 (``axi_wdata[27]``); hold func
+       FF -0.01 ps, 1 of 40,558 (``scan_en`` to an SE pin). Every other mode
+       and corner meets setup and hold.
+   * - electrical
+     - data slew over 150 ps on 33 pins at SS, 17 at TT, 15 at FF, in both
+       modes; worst 354.1 ps at SS on the output ``rp_ats_inv_data[94]``
+
+Each of these is what the ECO stage repairs on the routed database.
+
+Own targets on the final database with sign-off's SS parasitics
+(``checks/timing_targets.sh``): skew 88.0 ps (80), insertion 476.7 ps (350),
+hold buffers 6.3% of cell area (6), utilization 60.7% (60) miss; port windows
+rp_ 15.9, axi_ 14.1, cfg_ 10.1 ps (25) and SLVT 4.9% (32) pass. 94,771
+standard cells, 12,746.0 um2.
+
+``runs/full-06/routed_clock.png`` is the routed block with each clock net
+drawn from its driver to its loads.

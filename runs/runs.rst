@@ -171,14 +171,14 @@ tie cells; area is the standard-cell area after placement.
      - 
      - 
    * - full-06
-     - e3534e2 RTL, flow of this record's commit
-     - global route with repair; detailed routing running
-     - 0.0 (global routes, after repair)
-     - 0.0
-     - 0.0 (global routes, after repair)
+     - e3534e2 RTL, flow 333e8b3 to 83911fe
+     - sign-off, ECO stage off
+     - -19.2 (sign-off, func SS)
+     - -0.60
+     - -0.01 (sign-off, func FF)
      - 0
-     - running
-     - 94,771 after global route
+     - 0 router violations, 0 DRC markers
+     - 94,771
      - 12,746.0
    * - b0-01
      - B0 ECO on a copy of full-03's final database

@@ -9,49 +9,50 @@ invalidations to devices and write-ordering waits. It is one flat ASAP7 block
 at 1.0 GHz with 11 SRAM macros. Two revisions are kept: A0 on the base targets,
 and B0, an ECO on A0's routed database for tighter hold and data slew.
 
-<img src="runs/full-03/routed_clock.png" width="560" alt="Routed block of run full-03 with its clock nets drawn from driver to loads">
+<img src="runs/full-06/routed_clock.png" width="560" alt="Routed block of run full-06 with its clock nets drawn from driver to loads">
 
-The picture is the routed block of run full-03, with each clock net drawn as
+The picture is the routed block of run full-06, with each clock net drawn as
 straight lines from its driver to its loads.
 
-**Status: neither revision is signed off.** The last full sign-off run
-(full-03: RTL d7c639a, flow 20d3ae0) ends SIGNOFF FAIL. Its detailed routing
-ran one pass and kept 20,400 router violations. Since then the RTL has one
-recorded change after freeze (the fabric port's quarter table, which the rtl
-check found), the grid and the clock-tree settings have changed, and the flow
-repairs timing on the global routes. The newest build (full-05) had not passed
-global routing's repair when these figures were written, so no layout of the
-current RTL has been routed or signed off. B0's ECO, its configuration and its
-scope checks exist and were exercised on a copy of full-03. Every miss stands
-in `signoff/pending` with its figure and cause.
+**Status: neither revision is signed off.** The newest sign-off run,
+full-06 (RTL e3534e2, flow 83911fe, with its ECO stage left out), ends
+SIGNOFF FAIL on two checks: setup at func SS (-19.2 ps on 69 endpoints,
+-3.2 ps on 2 outputs) with one hold miss of 0.01 ps at func FF, and data slew
+(33 pins over 150 ps at SS, worst 354.1 ps on an output). Routing (no router
+violations), DRC, LVS, IR drop, equivalence, the bench, coverage and mutants
+pass. The ECO stage that repairs those misses on the routed database stopped
+in its rerouting and now routes every net from its guides, which has not yet
+run. B0's ECO, its configuration and its scope checks exist and were
+exercised on a copy of full-03 only. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and measured figures
 
-A0 figures are from full-03's sign-off run unless the run column says
-otherwise. B0 figures are from the ECO's trial on a copy of full-03's final
-database.
+A0 figures are from full-06's sign-off run (flow 83911fe, ECO stage off)
+unless the run column says otherwise. B0 figures are from the ECO's trial on
+a copy of full-03's final database.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
-| Hit latency | at most 8 cycles | 7 | same RTL | bench `test=workload`, full-03 sign-off |
-| Walks in flight | `WALK_CONTEXTS` (6) | 6 | same RTL | bench `test=workload`, full-03 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis | | full-04 (RTL e3534e2, flow 6ea8388) |
-| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged | full-03 sign-off |
-| Utilization | sized at 52% | 60% after the tree | | full-04 |
-| Setup at 1.0 GHz | WNS 0 at SS | func -220.6 ps at SS | see the B0 record | full-03 sign-off |
-| Setup on the global routes | nearly met before detailed routing | -449.3 ps before repair, -16.3 ps after | | full-05 (RTL e3534e2, flow 5b577af) |
-| Hold, SS and FF | 5 ps / 10 ps uncertainty | -128.7 / -135.5 ps | see the B0 record | full-03 sign-off |
-| Data slew | 150 ps / 110 ps | 2,098 pins over at SS | see the B0 record | full-03 sign-off |
-| Clock-pin slew | 60 ps at TT | 436.5 ps | frozen tree | full-03 sign-off |
-| Clock skew | 80 ps | 50.9 ps estimated after the tree, 216.7 ps on the global routes | frozen tree | full-04 |
-| Insertion delay | 350 ps | 447.8 ps estimated after the tree, 653.4 ps on the global routes | frozen tree | full-04 |
-| Port-register window | 25 ps own, 50 ps sign-off | sign-off 136.0 ps; own rp_ 35.8, axi_ 78.6, cfg_ 4.1 ps | | full-03 |
-| Hold buffers | 6% / 8% of cell area | 6.3% | see the B0 record | full-03 |
-| SLVT share | at most 32% of cells | 4.0% | | full-03 |
-| Static IR drop | 2% per rail | sign-off VDD 1.05%, VSS 1.43% (full-03 grid); floorplan estimate VDD 1.58%, VSS 1.85% (full-05 grid) | | full-03, full-05 |
-| Router violations, DRC, LVS | none | 20,400; 874 markers; 1,590 shorts | | full-03 sign-off |
-| Coverage | 90% lines and branches | 99.8% lines, 99.2% branches | same RTL | full-03 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | same RTL | full-03 sign-off |
+| Hit latency | at most 8 cycles | 7 on RTL d7c639a; the bench passes on the current RTL | same RTL | bench `test=workload`, full-03 and full-06 sign-off |
+| Walks in flight | `WALK_CONTEXTS` (6) | 6 on RTL d7c639a; the bench passes on the current RTL | same RTL | bench `test=workload`, full-03 and full-06 sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 94,771 standard cells routed | | full-06 |
+| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged | full-06 sign-off |
+| Utilization | sized at 52% (own target 60%) | 60.7% routed | | full-06 |
+| Setup at 1.0 GHz | WNS 0 at SS | func -19.2 ps (69 endpoints), output -3.2 ps (2); shift meets | see the B0 record | full-06 sign-off |
+| Setup on the global routes | nearly met before detailed routing | -87.5 ps before repair, 0.0 ps after (10 ps margin) | | full-06 |
+| Hold, SS and FF | 5 ps / 10 ps uncertainty | met in both modes at every corner but one endpoint at func FF (-0.01 ps) | see the B0 record | full-06 sign-off |
+| Data slew | 150 ps / 110 ps | 33 pins over at SS, 17 at TT, 15 at FF (worst 354.1 ps) | see the B0 record | full-06 sign-off |
+| Clock-pin slew | 60 ps at TT | see `signoff/pending` | frozen tree | full-06 sign-off |
+| Clock skew | 80 ps | 88.0 ps | frozen tree | full-06, own check with sign-off SS parasitics |
+| Insertion delay | 350 ps | 476.7 ps | frozen tree | full-06, own check |
+| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 15.9, axi_ 14.1, cfg_ 10.1 ps | | full-06, own check |
+| Hold buffers | 6% / 8% of cell area | 6.3% | see the B0 record | full-06, own check |
+| SLVT share | at most 32% of cells | 4.9% | | full-06, own check |
+| Static IR drop | 2% per rail | VDD 1.75%, VSS 1.36% | | full-06 sign-off |
+| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | | full-06 sign-off |
+| Coverage | 90% lines and branches | pass | same RTL | full-06 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | pass | same RTL | full-06 sign-off |
 | ECO touched cells | B0: at most 4% of A0's | | see the B0 record | |
 | ECO largest move | B0: 5 um | | see the B0 record | |
 
@@ -76,7 +77,7 @@ KLayout, and rumur (Debian package, for `make model` only).
 | `make model` | the two Murphi models of the invalidation protocol (about five minutes, outside CI) |
 | `make image` | a layout picture; `IMAGE_STAGE` names the database, `IMAGE_CLOCK=1` draws the clock nets |
 
-`.ci/run` passed in 1,515 s (25 minutes) at the last landing, against an aim
+`.ci/run` passed in 2,497 s (42 minutes) at the last landing, against an aim
 of 20 minutes. Its function checks (bench, coverage, mutants at `-j 6`) took
 12 minutes on the changed RTL beside other runs, so the critical path is the
 flow: synthesis (343 s), floorplan (349 to 552 s, most of it the IR estimate)

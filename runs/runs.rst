@@ -180,6 +180,16 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations, 0 DRC markers
      - 94,771
      - 12,746.0
+   * - hold-01
+     - trial on full-06's placement, flow 83911fe with the HB cells freed for hold repair
+     - global route with repair
+     - 0.0 (global routes)
+     - 0.0
+     - -2.5 (global routes)
+     - 0
+     - not run
+     - 90,351 after global route
+     - 12,612.4
    * - b0-01
      - B0 ECO on a copy of full-03's final database
      - ECO repair both modes, routing (running)

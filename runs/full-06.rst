@@ -113,9 +113,10 @@ Sign-off
 ``signoff run signoff/douro_iommu.toml -j 13 --record`` on the final
 database (flow 83911fe, ECO off). Passed: lock, size, design, placement,
 structure, grid, crossings, equiv, bench, macros, coverage, parasitics,
-corners, gatesim, power, IR (VDD 1.75%, VSS 1.36%), mutants; routing, DRC
-and LVS pass outright, and fail only because their pending rows from
-full-03 stood (removed since).
+corners, gatesim, power, IR (VDD 1.75%, VSS 1.36%), mutants, exceptions,
+constrained, sdc, goals; routing, DRC, LVS and rtl pass outright, and fail
+only because their pending rows from full-03 stood (removed since). The
+verdict is SIGNOFF FAIL.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -131,6 +132,9 @@ full-03 stood (removed since).
    * - electrical
      - data slew over 150 ps on 33 pins at SS, 17 at TT, 15 at FF, in both
        modes; worst 354.1 ps at SS on the output ``rp_ats_inv_data[94]``
+   * - clocks
+     - clock-pin slew 65.2 ps at TT on ``u_walker.ctxf_entry[90]``, 9 of
+       13,029 pins over 60 ps, both modes; the port windows pass
 
 Each of these is what the ECO stage repairs on the routed database.
 

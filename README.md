@@ -16,10 +16,11 @@ straight lines from its driver to its loads.
 
 **Status: neither revision is signed off.** The newest sign-off run,
 full-06 (RTL e3534e2, flow 83911fe, with its ECO stage left out), ends
-SIGNOFF FAIL on two checks: setup at func SS (-19.2 ps on 69 endpoints,
--3.2 ps on 2 outputs) with one hold miss of 0.01 ps at func FF, and data slew
-(33 pins over 150 ps at SS, worst 354.1 ps on an output). Routing (no router
-violations), DRC, LVS, IR drop, equivalence, the bench, coverage and mutants
+SIGNOFF FAIL on three checks: setup at func SS (-19.2 ps on 69 endpoints,
+-3.2 ps on 2 outputs) with one hold miss of 0.01 ps at func FF; data slew (33
+pins over 150 ps at SS, worst 354.1 ps on an output); clock-pin slew (9 pins
+over 60 ps at TT, worst 65.2 ps). Routing (no router violations), DRC, LVS,
+rtl, IR drop, equivalence, the bench, coverage, mutants and the port windows
 pass. The ECO stage that repairs those misses on the routed database stopped
 in its rerouting and now routes every net from its guides, which has not yet
 run. B0's ECO, its configuration and its scope checks exist and were
@@ -34,8 +35,8 @@ a copy of full-03's final database.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
-| Hit latency | at most 8 cycles | 7 on RTL d7c639a; the bench passes on the current RTL | same RTL | bench `test=workload`, full-03 and full-06 sign-off |
-| Walks in flight | `WALK_CONTEXTS` (6) | 6 on RTL d7c639a; the bench passes on the current RTL | same RTL | bench `test=workload`, full-03 and full-06 sign-off |
+| Hit latency | at most 8 cycles | 7 | same RTL | bench `test=workload`, full-06 sign-off |
+| Walks in flight | `WALK_CONTEXTS` (6) | 6 | same RTL | bench `test=workload`, full-06 sign-off |
 | Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 94,771 standard cells routed | | full-06 |
 | Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged | full-06 sign-off |
 | Utilization | sized at 52% (own target 60%) | 60.7% routed | | full-06 |
@@ -43,7 +44,7 @@ a copy of full-03's final database.
 | Setup on the global routes | nearly met before detailed routing | -87.5 ps before repair, 0.0 ps after (10 ps margin) | | full-06 |
 | Hold, SS and FF | 5 ps / 10 ps uncertainty | met in both modes at every corner but one endpoint at func FF (-0.01 ps) | see the B0 record | full-06 sign-off |
 | Data slew | 150 ps / 110 ps | 33 pins over at SS, 17 at TT, 15 at FF (worst 354.1 ps) | see the B0 record | full-06 sign-off |
-| Clock-pin slew | 60 ps at TT | see `signoff/pending` | frozen tree | full-06 sign-off |
+| Clock-pin slew | 60 ps at TT | 65.2 ps, 9 of 13,029 pins over | frozen tree | full-06 sign-off |
 | Clock skew | 80 ps | 88.0 ps | frozen tree | full-06, own check with sign-off SS parasitics |
 | Insertion delay | 350 ps | 476.7 ps | frozen tree | full-06, own check |
 | Port-register window | 25 ps own, 50 ps sign-off | own rp_ 15.9, axi_ 14.1, cfg_ 10.1 ps | | full-06, own check |

@@ -124,3 +124,6 @@ Not run
 No trial was routed in detail. The rule-free tree was judged with the rule
 taken off after the build; the flow builds it without the rule, which is not
 the same tree in every detail.
+
+No layout picture was made for this run: its trees were judged on global
+routes in scratch sessions, and no database of it was kept in the flow.

@@ -39,3 +39,6 @@ Not run
 
 Detailed routing, ECO and sign-off of the trial. The flow does not take the
 change yet.
+
+No layout picture was made for this trial; its database stopped at the
+global-route stage in a scratch build folder.

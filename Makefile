@@ -68,13 +68,14 @@ route: grt
 
 # Repair on the routed wires' parasitics, then route the changed nets again. The result takes the
 # place of the flow's 5_route.odb, and reports/5_4_eco_cells.csv records every cell it added,
-# resized, moved or removed. ECO = 0 leaves it out, for a trial run only.
+# resized, moved or removed. ECO = 0 leaves it out, for a trial run only. Its router runs at 14
+# threads, as the route stage's.
 ECO = 1
 
 eco: route
 ifeq ($(ECO),1)
 	$(STAGE) eco "$(ECO_INPUTS)" $(RESULTS)/5_route.odb \
-		"$$ORFS_MAKE run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+		"$$ORFS_MAKE $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 else
 	$(STAGE) eco "" $(RESULTS)/5_route.odb \
 		"cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb"

@@ -207,8 +207,72 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-annotate $::env(OBJECTS_DIR)/b0_routed.spef
+set routed_spef $::env(OBJECTS_DIR)/b0_routed.spef
+annotate $routed_spef
 report_corners routed
+
+# ON THE NEW WIRES
+# The router lays every net again, and on A0 (full-06) that took setup at the slow corner from
+# +10 ps before routing to -25.1 ps after it, and left 16 pins over the slew limit. What remains is
+# repaired by threshold-flavour swaps alone: the flavours of a cell share its footprint and pins,
+# so the wires stay as routed and the SPEF stays exact. The clock tree's nets are kept again, and a
+# driver on a clock net is never swapped. Each round gives the changed nets an estimate, since the
+# resizer stops (EST-0104) while nets wait for parasitics, reads the SPEF over it, and repairs. A swap
+# outside an incremental global route stops the tool in the global router's callback (signal 11),
+# so the rounds run inside one; its new guides are not used.
+proc swap_slow_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set swapped 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[string first / $name] >= 0} {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    } else {
+      set net [[$::block findBTerm $name] getNet]
+    }
+    if {[$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
+      if {[[ord::get_db] findMaster $fast] eq "NULL"} continue
+      replace_cell [$inst getName] [get_lib_cells */$fast]
+      puts "B0: $name over the slew limit, [$inst getName] from $master to $fast"
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+proc read_routed {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::routed_spef
+  }
+}
+
+foreach net $kept { $net setDoNotTouch 1 }
+global_route -start_incremental
+for {set round 0} {$round < 6} {incr round} {
+  set worst [worst_slack -max]
+  puts [format "B0: setup round %d, worst slack %.1f ps" $round $worst]
+  if {$worst >= 0} break
+  estimate_parasitics -placement
+  read_routed
+  repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -verbose
+  read_routed
+}
+for {set round 0} {$round < 3} {incr round} {
+  set swapped [swap_slow_drivers]
+  puts "B0: slew round $round, $swapped drivers swapped"
+  if {$swapped == 0} break
+  read_routed
+}
+global_route -end_incremental -allow_congestion
+foreach net $kept { $net setDoNotTouch 0 }
+report_corners swapped
 
 # ECO RECORD
 # Every cell that differs from A0's database, fill, decap and taps aside. A move is the distance

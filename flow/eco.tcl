@@ -3,9 +3,22 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted from the routed wires, one rule set for both corners.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted from the routed wires, one rule set for both corners. extract_parasitics alone leaves
+# the timer without the wires in this OpenROAD: on full-06's routed database it then read hold at
+# -46.9 ps (2,470 endpoints) and no setup miss, where the SPEF read back for each corner reads setup
+# -19.2 ps at the slow corner and hold -0.6 ps at the fast one, as sign-off does. So the SPEF is
+# written and read back for each corner. Nets that repair changes, which have no SPEF, take an
+# estimate from their placement.
+proc annotate {spef} {
+  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
 set_propagated_clock [all_clocks]
+annotate $::env(OBJECTS_DIR)/5_4_eco_start.spef
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -81,6 +94,76 @@ proc split_slow_clock_leaves {limit radius cell} {
   puts "ECO: $added clock buffers for slow clock pins"
 }
 
+# OUTPUT PORTS
+# repair_design leaves an output port's own slew alone: on full-06 an output driver stood 120 um
+# from its pin at the west edge, and rp_ats_inv_data[94] had 354.1 ps of slew at sign-off. Each
+# output whose slew is over LIMIT ps gets a chain of buffers on the line from its driver to its pin,
+# no two more than STEP um apart. The chain starts at the pin and works back, each buffer taking
+# the net that the driver still drives.
+proc buffer_slow_outputs {limit step cell} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set added 0
+  foreach port [all_outputs] {
+    if {[get_property $port slew_max] <= $limit} continue
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set length [expr {(abs($dx - $px) + abs($dy - $py)) / $dbu}]
+    set count [expr {int(ceil($length / $step)) - 1}]
+    if {$count < 1} { set count 1 }
+    for {set k 1} {$k <= $count} {incr k} {
+      set f [expr {double($k) / ($count + 1)}]
+      set x [expr {($px + ($dx - $px) * $f) / $dbu}]
+      set y [expr {($py + ($dy - $py) * $f) / $dbu}]
+      insert_buffer -buffer_cell $cell -net [[$driver getNet] getName] -location [list $x $y] \
+        -buffer_name eco_port_$added -net_name eco_port_net_$added
+      incr added
+    }
+    puts [format "ECO: %s, %.1f ps over %.1f um, %d buffers" $name [get_property $port slew_max] $length $count]
+  }
+  puts "ECO: $added buffers on output ports"
+}
+
+# SLOW DRIVERS AFTER ROUTING
+# A pin that is still over the slew limit on the new wires gets its driver swapped to the fastest
+# flavour of the same cell, which keeps the footprint, the pins and the wires.
+proc swap_slow_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set swapped 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set block [ord::get_db_block]
+    if {[string first / $name] >= 0} {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    } else {
+      set net [[$block findBTerm $name] getNet]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
+      set new [[ord::get_db] findMaster $fast]
+      if {$new eq "NULL"} continue
+      replace_cell [$inst getName] [get_lib_cells */$fast]
+      puts "ECO: $name over the slew limit, [$inst getName] from $master to $fast"
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 # REPAIR
 remove_fillers
 # The legalizer is set up before the first inserted buffer, which it places (a buffer inserted
@@ -88,8 +171,17 @@ remove_fillers
 detailed_placement
 global_route -start_incremental
 split_slow_clock_leaves 55 20 BUFx12_ASAP7_75t_SL
+# 100 ps leaves room for B0's 110 ps limit.
+buffer_slow_outputs 100 40 BUFx6f_ASAP7_75t_L
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+# The kit's HB1xp67 to HB4xp67 hold cells, which the platform's list bars with *xp*, are freed for
+# the hold repair alone: on full-06's placed database they took the hold buffers' area at global
+# route from 802.0 to 673.2 um2 (run hold-01).
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 
 # HOLD AT SCAN INPUTS
 # A scan input shares its driver with the functional logic, where a hold buffer would cost setup,
@@ -133,44 +225,6 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# CELL RECORD
-# Every cell that the ECO added, resized or moved, with its move from where it stood before.
-set record [open $::env(REPORTS_DIR)/5_4_eco_cells.csv w]
-puts $record "cell,master,change,move_um"
-set counts [dict create added 0 resized 0 moved 0]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match FILLER* $name] || [string match TAP* $name]} continue
-  lassign [$inst getLocation] x y
-  if {![dict exists $masters $name]} {
-    set change added
-    set move 0.0
-  } else {
-    lassign [dict get $places $name] x0 y0
-    set move [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}]
-    if {[dict get $masters $name] ne $master} {
-      set change resized
-    } elseif {$move > 0} {
-      set change moved
-    } else {
-      continue
-    }
-  }
-  dict incr counts $change
-  puts $record [format "%s,%s,%s,%.3f" $name $master $change $move]
-}
-set removed 0
-dict for {name master} $masters {
-  if {[string match FILLER* $name]} continue
-  if {[$block findInst $name] eq "NULL"} {
-    puts $record "$name,$master,removed,0.000"
-    incr removed
-  }
-}
-close $record
-puts "ECO: $removed cells removed, [dict get $counts added] cells added, [dict get $counts resized] resized, [dict get $counts moved] moved"
-
 # CHANGED NETS
 # A net whose pins changed or moved loses its wires and is routed again.
 set changed 0
@@ -212,10 +266,91 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+set routed_spef $::env(OBJECTS_DIR)/5_4_eco_routed.spef
+annotate $routed_spef
 report_wns -max -digits 1
 report_tns -max -digits 1
 report_wns -min -digits 1
 report_tns -min -digits 1
+
+# SETUP ON THE NEW WIRES
+# The router lays every net again, and the repair above saw the nets that it changed through
+# placement estimates. On full-06 setup at the slow corner stood at +10 ps before routing and at
+# -25.1 ps (43 endpoints, walker start_entry and l4_req to gen_context, and two axi_wdata outputs)
+# after it. The last repair swaps threshold flavours alone: the flavours of a cell share its
+# footprint and pins, so the wires stay as routed and the extracted SPEF stays exact. Since the
+# timer takes a placement estimate for a changed net, the SPEF is read again after each round and
+# the round repeats while a miss remains.
+# A swap outside an incremental global route stops the tool in the global router's callback
+# (signal 11 in GlobalRouter::addDirtyNet), so the rounds run inside one. Its new guides are not
+# used.
+global_route -start_incremental
+for {set round 0} {$round < 6} {incr round} {
+  set worst [worst_slack -max]
+  puts [format "ECO: setup round %d, worst slack %.1f ps" $round $worst]
+  if {$worst >= 0} break
+  # The resizer stops (EST-0104) while nets wait for new parasitics, so they get an estimate first,
+  # and the SPEF is read over it.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $routed_spef
+  }
+  repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -verbose
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $routed_spef
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  set swapped [swap_slow_drivers]
+  puts "ECO: slew round $round, $swapped drivers swapped"
+  if {$swapped == 0} break
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $routed_spef
+  }
+}
+global_route -end_incremental -allow_congestion
+report_wns -max -digits 1
+report_tns -max -digits 1
+report_wns -min -digits 1
+report_tns -min -digits 1
+puts "ECO: [sta::max_slew_violation_count] slew violations after routing"
+
+# CELL RECORD
+# Every cell that the ECO added, resized or moved, with its move from where it stood before.
+set record [open $::env(REPORTS_DIR)/5_4_eco_cells.csv w]
+puts $record "cell,master,change,move_um"
+set counts [dict create added 0 resized 0 moved 0]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $name] || [string match TAP* $name]} continue
+  lassign [$inst getLocation] x y
+  if {![dict exists $masters $name]} {
+    set change added
+    set move 0.0
+  } else {
+    lassign [dict get $places $name] x0 y0
+    set move [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+    if {[dict get $masters $name] ne $master} {
+      set change resized
+    } elseif {$move > 0} {
+      set change moved
+    } else {
+      continue
+    }
+  }
+  dict incr counts $change
+  puts $record [format "%s,%s,%s,%.3f" $name $master $change $move]
+}
+set removed 0
+dict for {name master} $masters {
+  if {[string match FILLER* $name]} continue
+  if {[$block findInst $name] eq "NULL"} {
+    puts $record "$name,$master,removed,0.000"
+    incr removed
+  }
+}
+close $record
+puts "ECO: $removed cells removed, [dict get $counts added] cells added, [dict get $counts resized] resized, [dict get $counts moved] moved"
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -5,8 +5,8 @@ VIEWS        ?= $(BUILD)/views
 A0_DATABASE  ?= $(RESULTS)/6_final.odb
 A0_GDS       ?= $(RESULTS)/6_final.gds
 A0_SDC       ?= $(CURDIR)/flow/sdc/douro_iommu.sdc
-B0_DATABASE  ?= $(BUILD)/b0/6_final.odb
-B0_GDS       ?= $(BUILD)/b0/6_final.gds
+B0_DATABASE  ?= $(B0_RESULTS)/6_final.odb
+B0_GDS       ?= $(B0_RESULTS)/6_final.gds
 B0_SDC       ?= $(CURDIR)/flow/sdc/douro_iommu_b0.sdc
 
 VIEW_CORNERS = SS TT FF

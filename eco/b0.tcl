@@ -227,12 +227,19 @@ proc swap_slow_drivers {} {
   set swapped 0
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    if {[string first / $name] >= 0} {
-      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-    } else {
-      set net [[$::block findBTerm $name] getNet]
+    # A name that the database does not resolve is reported and left, not guessed at.
+    if {[catch {
+      if {[string first / $name] >= 0} {
+        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      } else {
+        set net [[$::block findBTerm $name] getNet]
+      }
+      set type [$net getSigType]
+    } err]} {
+      puts "B0: $name over the slew limit, not found in the database ($err)"
+      continue
     }
-    if {[$net getSigType] eq "CLOCK"} continue
+    if {$type eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
@@ -255,10 +262,13 @@ proc read_routed {} {
 
 foreach net $kept { $net setDoNotTouch 1 }
 global_route -start_incremental
+set last -1e9
 for {set round 0} {$round < 6} {incr round} {
   set worst [worst_slack -max]
   puts [format "B0: setup round %d, worst slack %.1f ps" $round $worst]
-  if {$worst >= 0} break
+  # A round that gained nothing ends them: no faster flavour is left on the worst path.
+  if {$worst >= 0 || $worst <= $last} break
+  set last $worst
   estimate_parasitics -placement
   read_routed
   repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -verbose

@@ -144,10 +144,17 @@ proc swap_slow_drivers {} {
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set block [ord::get_db_block]
-    if {[string first / $name] >= 0} {
-      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-    } else {
-      set net [[$block findBTerm $name] getNet]
+    # A name that the database does not resolve is reported and left, not guessed at.
+    if {[catch {
+      if {[string first / $name] >= 0} {
+        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      } else {
+        set net [[$block findBTerm $name] getNet]
+      }
+      $net getName
+    } err]} {
+      puts "ECO: $name over the slew limit, not found in the database ($err)"
+      continue
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
@@ -285,10 +292,13 @@ report_tns -min -digits 1
 # (signal 11 in GlobalRouter::addDirtyNet), so the rounds run inside one. Its new guides are not
 # used.
 global_route -start_incremental
+set last -1e9
 for {set round 0} {$round < 6} {incr round} {
   set worst [worst_slack -max]
   puts [format "ECO: setup round %d, worst slack %.1f ps" $round $worst]
-  if {$worst >= 0} break
+  # A round that gained nothing ends them: no faster flavour is left on the worst path.
+  if {$worst >= 0 || $worst <= $last} break
+  set last $worst
   # The resizer stops (EST-0104) while nets wait for new parasitics, so they get an estimate first,
   # and the SPEF is read over it.
   estimate_parasitics -placement

@@ -280,17 +280,34 @@ report_tns -max -digits 1
 report_wns -min -digits 1
 report_tns -min -digits 1
 
+# THE ROUTED DATABASE
+# Saved before the swaps below, which the second part of the stage (flow/eco_swap.tcl) applies to
+# it. The masters and places from before the ECO go with it, for the cell record.
+write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+set before_file [open $::env(RESULTS_DIR)/5_4_eco_before.txt w]
+dict for {name master} $masters {
+  puts $before_file [list $name $master {*}[dict get $places $name]]
+}
+close $before_file
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # SETUP ON THE NEW WIRES
 # The router lays every net again, and the repair above saw the nets that it changed through
 # placement estimates. On full-06 setup at the slow corner stood at +10 ps before routing and at
 # -25.1 ps (43 endpoints, walker start_entry and l4_req to gen_context, and two axi_wdata outputs)
-# after it. The last repair swaps threshold flavours alone: the flavours of a cell share its
-# footprint and pins, so the wires stay as routed and the extracted SPEF stays exact. Since the
-# timer takes a placement estimate for a changed net, the SPEF is read again after each round and
-# the round repeats while a miss remains.
-# A swap outside an incremental global route stops the tool in the global router's callback
-# (signal 11 in GlobalRouter::addDirtyNet), so the rounds run inside one. Its new guides are not
-# used.
+# after it; in full-07 at -47.8 ps. The last repair swaps threshold flavours alone: the flavours of
+# a cell share its footprint and pins, so the wires stay as routed and the extracted SPEF stays
+# exact. Since the timer takes a placement estimate for a changed net, the SPEF is read again after
+# each round and the round repeats while a miss remains.
+# This session only chooses the swaps. A swap outside an incremental global route stops the tool
+# in the global router's callback (signal 11 in GlobalRouter::addDirtyNet), and inside one the
+# callback takes the wires off every net of a swapped cell: in full-07, 236 nets were left without
+# wires and sign-off's LVS found them open. The choice is therefore written as a list of masters,
+# which flow/eco_swap.tcl sets by odb on the saved routed database in a fresh session, where the
+# wires stay.
 global_route -start_incremental
 set last -1e9
 for {set round 0} {$round < 6} {incr round} {
@@ -318,49 +335,30 @@ for {set round 0} {$round < 3} {incr round} {
     read_spef -corner $corner $routed_spef
   }
 }
-global_route -end_incremental -allow_congestion
 report_wns -max -digits 1
 report_tns -max -digits 1
 report_wns -min -digits 1
 report_tns -min -digits 1
-puts "ECO: [sta::max_slew_violation_count] slew violations after routing"
+puts "ECO: [sta::max_slew_violation_count] slew violations after the swaps, in this session's timing"
 
-# CELL RECORD
-# Every cell that the ECO added, resized or moved, with its move from where it stood before.
-set record [open $::env(REPORTS_DIR)/5_4_eco_cells.csv w]
-puts $record "cell,master,change,move_um"
-set counts [dict create added 0 resized 0 moved 0]
+# SWAP LIST
+# A cell that was added or removed here, rather than swapped, would need routing that this stage
+# does not do, so it stops the stage.
+set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![dict exists $routed_masters $name]} {
+    error "ECO: $name was added after routing"
+  }
   set master [[$inst getMaster] getName]
-  if {[string match FILLER* $name] || [string match TAP* $name]} continue
-  lassign [$inst getLocation] x y
-  if {![dict exists $masters $name]} {
-    set change added
-    set move 0.0
-  } else {
-    lassign [dict get $places $name] x0 y0
-    set move [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}]
-    if {[dict get $masters $name] ne $master} {
-      set change resized
-    } elseif {$move > 0} {
-      set change moved
-    } else {
-      continue
-    }
-  }
-  dict incr counts $change
-  puts $record [format "%s,%s,%s,%.3f" $name $master $change $move]
-}
-set removed 0
-dict for {name master} $masters {
-  if {[string match FILLER* $name]} continue
-  if {[$block findInst $name] eq "NULL"} {
-    puts $record "$name,$master,removed,0.000"
-    incr removed
+  if {[dict get $routed_masters $name] ne $master} {
+    puts $swaps [list $name [dict get $routed_masters $name] $master]
+    incr count
   }
 }
-close $record
-puts "ECO: $removed cells removed, [dict get $counts added] cells added, [dict get $counts resized] resized, [dict get $counts moved] moved"
-
-write_db $::env(RESULTS_DIR)/5_route.odb
+close $swaps
+if {[llength [$block getInsts]] != [dict size $routed_masters]} {
+  error "ECO: cells were removed after routing"
+}
+puts "ECO: $count cells to swap on the routed database"

@@ -16,19 +16,7 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-proc physical_only {master} {
-  expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]] ||
-        [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]}
-}
-
-proc worst_slack {side corner} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
-}
+source [file dirname [info script]]/b0_procs.tcl
 
 # Extraction alone leaves the timer without parasitics in this OpenROAD, so the SPEF is written and
 # read back for each corner.
@@ -38,14 +26,6 @@ proc annotate {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-}
-
-proc report_corners {when} {
-  foreach corner $::env(CORNERS) {
-    puts [format "B0: %s, %s mode, %s corner: setup %s ps, hold %s ps" $when $::mode $corner \
-      [worst_slack max $corner] [worst_slack min $corner]]
-  }
-  puts "B0: $when, $::mode mode: [sta::max_slew_violation_count] slew violations"
 }
 
 # ROUND START
@@ -211,140 +191,7 @@ set routed_spef $::env(OBJECTS_DIR)/b0_routed.spef
 annotate $routed_spef
 report_corners routed
 
-# ON THE NEW WIRES
-# The router lays every net again, and on A0 (full-06) that took setup at the slow corner from
-# +10 ps before routing to -25.1 ps after it, and left 16 pins over the slew limit. What remains is
-# repaired by threshold-flavour swaps alone: the flavours of a cell share its footprint and pins,
-# so the wires stay as routed and the SPEF stays exact. The clock tree's nets are kept again, and a
-# driver on a clock net is never swapped. Each round gives the changed nets an estimate, since the
-# resizer stops (EST-0104) while nets wait for parasitics, reads the SPEF over it, and repairs. A swap
-# outside an incremental global route stops the tool in the global router's callback (signal 11),
-# so the rounds run inside one; its new guides are not used.
-proc swap_slow_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set swapped 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    # A name that the database does not resolve is reported and left, not guessed at.
-    if {[catch {
-      if {[string first / $name] >= 0} {
-        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-      } else {
-        set net [[$::block findBTerm $name] getNet]
-      }
-      set type [$net getSigType]
-    } err]} {
-      puts "B0: $name over the slew limit, not found in the database ($err)"
-      continue
-    }
-    if {$type eq "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
-      if {[[ord::get_db] findMaster $fast] eq "NULL"} continue
-      replace_cell [$inst getName] [get_lib_cells */$fast]
-      puts "B0: $name over the slew limit, [$inst getName] from $master to $fast"
-      incr swapped
-    }
-  }
-  return $swapped
-}
-
-proc read_routed {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::routed_spef
-  }
-}
-
-foreach net $kept { $net setDoNotTouch 1 }
-global_route -start_incremental
-set last -1e9
-for {set round 0} {$round < 6} {incr round} {
-  set worst [worst_slack -max]
-  puts [format "B0: setup round %d, worst slack %.1f ps" $round $worst]
-  # A round that gained nothing ends them: no faster flavour is left on the worst path.
-  if {$worst >= 0 || $worst <= $last} break
-  set last $worst
-  estimate_parasitics -placement
-  read_routed
-  repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -verbose
-  read_routed
-}
-for {set round 0} {$round < 3} {incr round} {
-  set swapped [swap_slow_drivers]
-  puts "B0: slew round $round, $swapped drivers swapped"
-  if {$swapped == 0} break
-  read_routed
-}
-global_route -end_incremental -allow_congestion
-foreach net $kept { $net setDoNotTouch 0 }
-report_corners swapped
-
-# ECO RECORD
-# Every cell that differs from A0's database, fill, decap and taps aside. A move is the distance
-# along x plus the distance along y.
-set start [odb::dbDatabase_create]
-odb::read_db $start $::env(B0_START)
-set start_cells [dict create]
-set start_count 0
-foreach inst [[[$start getChip] getBlock] getInsts] {
-  if {[physical_only [$inst getMaster]]} continue
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  incr start_count
-}
-
-set record [open $::env(RESULTS_DIR)/b0_eco_cells.csv w]
-puts $record "instance,change,a0_master,b0_master,a0_x_um,a0_y_um,b0_x_um,b0_y_um,move_um"
-set counts [dict create added 0 resized 0 moved 0 removed 0]
-set largest 0.0
-set largest_name none
-set touched 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[physical_only $master]} continue
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  if {![dict exists $start_cells $name]} {
-    dict incr counts added
-    incr touched
-    puts $record [format "%s,added,,%s,,,%.3f,%.3f," $name [$master getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    continue
-  }
-  lassign [dict get $start_cells $name] start_master start_x start_y start_orient
-  dict unset start_cells $name
-  set changes {}
-  if {$start_master ne [$master getName]} {
-    lappend changes resized
-    dict incr counts resized
-  }
-  set move [expr {(abs($x - $start_x) + abs($y - $start_y)) / $dbu}]
-  if {$move > 0 || $start_orient ne [$inst getOrient]} {
-    lappend changes moved
-    dict incr counts moved
-    if {$move > $largest} {
-      set largest $move
-      set largest_name $name
-    }
-  }
-  if {[llength $changes] == 0} continue
-  incr touched
-  puts $record [format "%s,%s,%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f" $name [join $changes +] $start_master \
-    [$master getName] [expr {$start_x / $dbu}] [expr {$start_y / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}] $move]
-}
-dict for {name cell} $start_cells {
-  dict incr counts removed
-  lassign $cell start_master start_x start_y start_orient
-  puts $record [format "%s,removed,%s,,%.3f,%.3f,,," $name $start_master [expr {$start_x / $dbu}] [expr {$start_y / $dbu}]]
-}
-close $record
-puts [format "B0: against A0, %d cells added, %d resized, %d moved, %d removed" \
-  [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [dict get $counts removed]]
-puts [format "B0: %d of A0's %d cells touched (%.2f%%), largest move %.3f um (%s)" $touched $start_count \
-  [expr {100.0 * $touched / $start_count}] $largest $largest_name]
-
-write_db $::env(RESULTS_DIR)/$::env(B0_OUTPUT)
+# The routed database is saved here. The threshold-flavour swaps that setup and slew still need
+# on the new wires are chosen in func mode by eco/b0_choose.tcl, and set by eco/b0_swap.tcl.
+write_db $::env(RESULTS_DIR)/b0_routed.odb
 write_sdc $::env(RESULTS_DIR)/b0_$mode.sdc

@@ -21,7 +21,7 @@ GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/pins.tcl
 PLACE_INPUTS        = flow/report_place.tcl
 CTS_INPUTS          = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl
 GRT_INPUTS          = flow/grt_pre.tcl flow/grt_post.tcl
-ECO_INPUTS          = flow/eco.tcl flow/eco_swap.tcl
+ECO_INPUTS          = flow/eco.tcl flow/eco_route.tcl flow/eco_choose.tcl flow/eco_swap.tcl
 FINAL_INPUTS        = flow/final_pre.tcl
 
 .PHONY: all synth floorplan global_place place cts grt route eco final gds signoff power-sources ci-place ci-early check-floorplan test-check-floorplan test-ci-checks image clean
@@ -66,18 +66,21 @@ route: grt
 	$(STAGE) route "" $(RESULTS)/5_3_fillcell.odb \
 		"$$ORFS_MAKE $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route.sdc"
 
-# Repair on the routed wires' parasitics, then route the changed nets again; the threshold-flavour
-# swaps chosen on the new wires are set in a second session (flow/eco_swap.tcl), which keeps the
-# wires. The result takes the place of the flow's 5_route.odb, and reports/5_4_eco_cells.csv
-# records every cell it added, resized, moved or removed. ECO = 0 leaves it out, for a trial run
-# only. Its router runs at 14 threads, as the route stage's.
+# Repair on the routed wires' parasitics (flow/eco.tcl); every net routed again from its guides in a
+# session of its own, as in the route stage (flow/eco_route.tcl); threshold-flavour swaps chosen on
+# the new wires (flow/eco_choose.tcl) and set by odb in a fresh session, which keeps the wires
+# (flow/eco_swap.tcl). The result takes the place of the flow's 5_route.odb, and
+# reports/5_4_eco_cells.csv records every cell it added, resized, moved or removed. ECO = 0 leaves it
+# out, for a trial run only. Its router runs at 14 threads, as the route stage's.
 ECO = 1
 
 eco: route
 ifeq ($(ECO),1)
 	$(STAGE) eco "$(ECO_INPUTS)" $(RESULTS)/5_route.odb \
 		"$$ORFS_MAKE $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		 $$ORFS_MAKE run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap"
+		 $$ORFS_MAKE $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
+		 $$ORFS_MAKE run RUN_SCRIPT=$(CURDIR)/flow/eco_choose.tcl RUN_LOG_NAME_STEM=5_6_eco_choose && \
+		 $$ORFS_MAKE run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_eco_swap"
 else
 	$(STAGE) eco "" $(RESULTS)/5_route.odb \
 		"cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb"

@@ -133,44 +133,6 @@ proc buffer_slow_outputs {limit step cell} {
   puts "ECO: $added buffers on output ports"
 }
 
-# SLOW DRIVERS AFTER ROUTING
-# A pin that is still over the slew limit on the new wires gets its driver swapped to the fastest
-# flavour of the same cell, which keeps the footprint, the pins and the wires.
-proc swap_slow_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set swapped 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set block [ord::get_db_block]
-    # A name that the database does not resolve is reported and left, not guessed at.
-    if {[catch {
-      if {[string first / $name] >= 0} {
-        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-      } else {
-        set net [[$block findBTerm $name] getNet]
-      }
-      $net getName
-    } err]} {
-      puts "ECO: $name over the slew limit, not found in the database ($err)"
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
-      set new [[ord::get_db] findMaster $fast]
-      if {$new eq "NULL"} continue
-      replace_cell [$inst getName] [get_lib_cells */$fast]
-      puts "ECO: $name over the slew limit, [$inst getName] from $master to $fast"
-      incr swapped
-    }
-  }
-  return $swapped
-}
-
 # REPAIR
 remove_fillers
 # The legalizer is set up before the first inserted buffer, which it places (a buffer inserted
@@ -252,113 +214,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # ROUTE
 # With the untouched nets' wires kept, the router took up every net's guide as well: its track
 # assignment held 806,623 wires, and its first pass stood at 1,451,176 violations at 40% (full-06).
-# Every signal net is therefore routed afresh from its guides, as in the B0 ECO; full-06's own
-# routing from guides took 44 minutes.
+# Every signal net is therefore routed afresh from its guides, as in the B0 ECO. The router runs in a
+# session of its own (flow/eco_route.tcl), as in the flow's route stage: run in this session after
+# the incremental global route, it stacked the via from M1 onto the via to M3 at 43,385 pin accesses
+# (none in the route stage), and sign-off's DRC found 28,300 V1 cuts without their M2 end-cap in
+# full-07.
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
 }
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set routed_spef $::env(OBJECTS_DIR)/5_4_eco_routed.spef
-annotate $routed_spef
-report_wns -max -digits 1
-report_tns -max -digits 1
-report_wns -min -digits 1
-report_tns -min -digits 1
-
-# THE ROUTED DATABASE
-# Saved before the swaps below, which the second part of the stage (flow/eco_swap.tcl) applies to
-# it. The masters and places from before the ECO go with it, for the cell record.
-write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+# The masters and places from before the ECO, for the cell record of flow/eco_swap.tcl.
 set before_file [open $::env(RESULTS_DIR)/5_4_eco_before.txt w]
 dict for {name master} $masters {
   puts $before_file [list $name $master {*}[dict get $places $name]]
 }
 close $before_file
-set routed_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# SETUP ON THE NEW WIRES
-# The router lays every net again, and the repair above saw the nets that it changed through
-# placement estimates. On full-06 setup at the slow corner stood at +10 ps before routing and at
-# -25.1 ps (43 endpoints, walker start_entry and l4_req to gen_context, and two axi_wdata outputs)
-# after it; in full-07 at -47.8 ps. The last repair swaps threshold flavours alone: the flavours of
-# a cell share its footprint and pins, so the wires stay as routed and the extracted SPEF stays
-# exact. Since the timer takes a placement estimate for a changed net, the SPEF is read again after
-# each round and the round repeats while a miss remains.
-# This session only chooses the swaps. A swap outside an incremental global route stops the tool
-# in the global router's callback (signal 11 in GlobalRouter::addDirtyNet), and inside one the
-# callback takes the wires off every net of a swapped cell: in full-07, 236 nets were left without
-# wires and sign-off's LVS found them open. The choice is therefore written as a list of masters,
-# which flow/eco_swap.tcl sets by odb on the saved routed database in a fresh session, where the
-# wires stay.
-global_route -start_incremental
-set last -1e9
-for {set round 0} {$round < 6} {incr round} {
-  set worst [worst_slack -max]
-  puts [format "ECO: setup round %d, worst slack %.1f ps" $round $worst]
-  # A round that gained nothing ends them: no faster flavour is left on the worst path.
-  if {$worst >= 0 || $worst <= $last} break
-  set last $worst
-  # The resizer stops (EST-0104) while nets wait for new parasitics, so they get an estimate first,
-  # and the SPEF is read over it.
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $routed_spef
-  }
-  repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -verbose
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $routed_spef
-  }
-}
-for {set round 0} {$round < 3} {incr round} {
-  set swapped [swap_slow_drivers]
-  puts "ECO: slew round $round, $swapped drivers swapped"
-  if {$swapped == 0} break
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $routed_spef
-  }
-}
-report_wns -max -digits 1
-report_tns -max -digits 1
-report_wns -min -digits 1
-report_tns -min -digits 1
-puts "ECO: [sta::max_slew_violation_count] slew violations after the swaps, in this session's timing"
-
-# SWAP LIST
-# A cell that was added or removed here, rather than swapped, would need routing that this stage
-# does not do, so it stops the stage.
-set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
-set count 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed_masters $name]} {
-    error "ECO: $name was added after routing"
-  }
-  set master [[$inst getMaster] getName]
-  if {[dict get $routed_masters $name] ne $master} {
-    puts $swaps [list $name [dict get $routed_masters $name] $master]
-    incr count
-  }
-}
-close $swaps
-if {[llength [$block getInsts]] != [dict size $routed_masters]} {
-  error "ECO: cells were removed after routing"
-}
-puts "ECO: $count cells to swap on the routed database"

@@ -1,9 +1,9 @@
-# ECO STAGE, SECOND PART
-# Sets the threshold-flavour swaps that flow/eco.tcl chose on the routed database it saved, by odb in
-# a fresh session. A flavour shares its cell's footprint and pins, and odb's swapMaster keeps the
-# wires here, where the global router has no incremental state (a trial on full-07's routed
-# database: 71 swaps, no net lost its wires). Then the same checks as the first part, the cell
-# record, and the stage's result, 5_route.odb.
+# ECO STAGE, SWAPS
+# Sets the threshold-flavour swaps that flow/eco_choose.tcl chose on the routed database of
+# flow/eco_route.tcl, by odb in a fresh session. A flavour shares its cell's footprint and pins, and
+# odb's swapMaster keeps the wires here, where the global router has no incremental state (a trial
+# on full-07's routed database: 71 swaps, no net lost its wires). Then the checks of the routed
+# wires and timing, the cell record, and the stage's result, 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_routed.odb 5_route.sdc
 set block [ord::get_db_block]

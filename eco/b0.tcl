@@ -187,11 +187,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The routed database is written before the extraction, which drops the router's patches (A0's ECO
+# in full-07 extracted first, and sign-off's DRC found 28,300 V1 cuts without their M2 end-cap).
+write_db $::env(RESULTS_DIR)/b0_routed.odb
+write_sdc $::env(RESULTS_DIR)/b0_$mode.sdc
 set routed_spef $::env(OBJECTS_DIR)/b0_routed.spef
 annotate $routed_spef
 report_corners routed
 
-# The routed database is saved here. The threshold-flavour swaps that setup and slew still need
-# on the new wires are chosen in func mode by eco/b0_choose.tcl, and set by eco/b0_swap.tcl.
-write_db $::env(RESULTS_DIR)/b0_routed.odb
-write_sdc $::env(RESULTS_DIR)/b0_$mode.sdc
+# The threshold-flavour swaps that setup and slew still need on the new wires are chosen in func
+# mode by eco/b0_choose.tcl, and set by eco/b0_swap.tcl on the database written above.

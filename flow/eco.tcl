@@ -215,10 +215,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # With the untouched nets' wires kept, the router took up every net's guide as well: its track
 # assignment held 806,623 wires, and its first pass stood at 1,451,176 violations at 40% (full-06).
 # Every signal net is therefore routed afresh from its guides, as in the B0 ECO. The router runs in a
-# session of its own (flow/eco_route.tcl), as in the flow's route stage: run in this session after
-# the incremental global route, it stacked the via from M1 onto the via to M3 at 43,385 pin accesses
-# (none in the route stage), and sign-off's DRC found 28,300 V1 cuts without their M2 end-cap in
-# full-07.
+# session of its own (flow/eco_route.tcl), as in the flow's route stage, and writes its database
+# before anything extracts parasitics: extract_parasitics drops the router's patches, and in
+# full-07, whose ECO extracted before writing, sign-off's DRC found 28,300 V1 cuts without their
+# M2 end-cap and its routing check thousands of corner-spacing faults.
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]

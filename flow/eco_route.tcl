@@ -1,6 +1,7 @@
 # ECO STAGE, ROUTING
 # Routes every signal net of the repaired database afresh from its guides, in a session of its own
 # and with the arguments of the flow's route stage, then antenna check, fill and supply connection.
+# The database is written before any extraction, which would drop the router's patches.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 5_route.sdc
 set_propagated_clock [all_clocks]

@@ -200,3 +200,23 @@ tie cells; area is the standard-cell area after placement.
      - 7,929 at 30% of the first pass
      - 8,174 added, 533 resized
      - 
+   * - eco-01
+     - ECO stage trials on full-06's routed database, flow 83911fe to f09c3de
+     - ECO repair, rerouting; post-route swaps tried by hand
+     - -25.1 after rerouting, +5.1 after swaps (ECO's timing, SPEF per corner)
+     - -0.33
+     - 0.0 (ECO's timing)
+     - 
+     - 0 router violations
+     - 865 added, 127 resized
+     - 
+   * - full-07
+     - e3534e2 RTL, flow f09c3de to 18cdb1d (first ECO attempt), b53db43 (second)
+     - sign-off of the first ECO attempt; second attempt running
+     - met (sign-off, every mode and corner)
+     - 0.0
+     - -4.7 (sign-off, func FF, 3 scan inputs)
+     - 0
+     - 0 router violations; sign-off DRC 28,300 V1.M2.EN.2 and more, 236 open nets
+     - 94,771 before the ECO; 910 added, 166 resized, 3 removed by it
+     - 

@@ -14,18 +14,22 @@ and B0, an ECO on A0's routed database for tighter hold and data slew.
 The picture is the routed block of run full-06, with each clock net drawn as
 straight lines from its driver to its loads.
 
-**Status: neither revision is signed off.** The newest sign-off run,
-full-06 (RTL e3534e2, flow 83911fe, with its ECO stage left out), ends
-SIGNOFF FAIL on three checks: setup at func SS (-19.2 ps on 69 endpoints,
--3.2 ps on 2 outputs) with one hold miss of 0.01 ps at func FF; data slew (33
-pins over 150 ps at SS, worst 354.1 ps on an output); clock-pin slew (9 pins
-over 60 ps at TT, worst 65.2 ps). Routing (no router violations), DRC, LVS,
-rtl, IR drop, equivalence, the bench, coverage, mutants and the port windows
-pass. The ECO stage that repairs those misses on the routed database stopped
-in its rerouting and now routes every net from its guides, which has not yet
-run. B0's ECO, its configuration and its scope checks exist and were
-exercised on a copy of full-03 only. Every miss stands in `signoff/pending`
-with its figure and cause.
+**Status: neither revision is signed off.** The newest sign-off run is
+full-07's first ECO attempt (RTL e3534e2, flow 18cdb1d): its ECO closed setup
+(met in every mode and corner, where full-06 missed by 19.2 ps) and data slew,
+but broke the layout, so it ends SIGNOFF FAIL on LVS and routing (236 nets
+left without wires by the swaps after routing), DRC (28,300 V1 cuts without
+their M2 end-cap, because the ECO extracted parasitics, which drops the
+router's patches, before writing its database) and hold (4.7 ps at func FF
+on 3 scan inputs). Both causes are fixed in the flow (commits 94fdc15 to
+8fc5b44); the second attempt with the fixes had not finished when this was
+written. full-06 (flow 83911fe, ECO stage off) remains the best complete
+sign-off: routing, DRC and LVS pass there, and it misses setup by 19.2 ps,
+data slew on 33 pins and clock-pin slew on 9. B0's ECO, its configuration and
+its scope checks exist and were exercised on a copy of full-03 and, in parts,
+on full-07's routed database; B0 has not been built on a routed A0 with the
+present scripts. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets and measured figures
 
@@ -78,11 +82,14 @@ KLayout, and rumur (Debian package, for `make model` only).
 | `make model` | the two Murphi models of the invalidation protocol (about five minutes, outside CI) |
 | `make image` | a layout picture; `IMAGE_STAGE` names the database, `IMAGE_CLOCK=1` draws the clock nets |
 
-`.ci/run` passed in 2,497 s (42 minutes) at the last landing, against an aim
-of 20 minutes. Its function checks (bench, coverage, mutants at `-j 6`) took
-12 minutes on the changed RTL beside other runs, so the critical path is the
-flow: synthesis (343 s), floorplan (349 to 552 s, most of it the IR estimate)
-and global placement (842 to 1,081 s) in full-04 and full-05.
+`.ci/run` passed in 2,008 s (33.5 minutes, 6 of 6 checks) from a fresh clone
+with an empty HOME, beside a detailed route, against an aim of 20 minutes; the
+version before it took 2,188 s (36.5 minutes). The function checks (bench,
+coverage, mutants at `-j 6`) end after about 10 minutes, and the own checks
+and sign-off's early checks now run beside the flow, so the critical path is
+the flow itself: synthesis (about 6 minutes), floorplan (8, of which the IR
+estimate 6) and global placement (13). Shortening that without dropping a
+check is still open.
 
 A stage is run again when the content of its inputs changes. `build/` holds
 every result and can be removed; `make` rebuilds it from the committed files.

@@ -111,5 +111,95 @@ the tree are the same in the second attempt.
 ECO stage, second attempt (flow b53db43)
 ----------------------------------------
 
-Started from the cached routed database with the fixes above (the comments
-of 8fc5b44 came after its start and change no command).
+Started from the cached routed database with the fixes above, the router
+at fourteen threads in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Figure
+   * - repair (``flow/eco.tcl``)
+     - the first attempt's figures again: 5 clock buffers, 45 port buffers,
+       249 slew buffers, 102 setup endpoints, 607 hold buffers; 2,126 nets
+       changed
+   * - routing (``flow/eco_route.tcl``)
+     - passes 28,417, 4,215, 3,052, 71, 2, 2, 0 violations; 38 min 28 s,
+       peak 17.8 GB; no antenna violation
+   * - swap choice (``flow/eco_choose.tcl``), SPEF per corner
+     - setup SS -47.8 ps before, +5.1 ps after one round of 43 swaps; hold
+       0.0 ps; no slew violation
+   * - swaps (``flow/eco_swap.tcl``)
+     - 43 cells swapped by odb; every net with two or more pins kept its
+       wires; setup and hold WNS 0.0 ps, no slew violation on the SPEF
+   * - cells against the routed database
+     - 910 added, 166 resized (the swaps among them), 3 removed, none moved;
+       stage 3,879 s
+
+The layout picture ``runs/full-07/routed_clock.png`` is this attempt's final
+database with the clock nets drawn from driver to loads (the same picture as
+the first attempt's, whose placement and tree it shares).
+
+How the final database was kept
+-------------------------------
+
+The comments of commit 8fc5b44 changed ``flow/eco.tcl`` after this attempt
+had started, and ``make views``, started beside sign-off, therefore began the
+ECO stage again and deleted the stage's results (``5_4_*``, ``5_route.odb``
+and ``6_*``) before it was stopped. Sign-off had already exported the final
+database (its ``layout/final.odb`` and ``final.def``, written by read and
+write from ``6_final.odb``, with no name changed). The final database and DEF
+were copied back from that export, and the GDS was streamed again from the DEF
+by the flow's own step (``do-gds``, 21 s) before sign-off's DRC and LVS read
+it. The views were written from a copy of that database. A clean ``make gds``
+at 8fc5b44 or later runs the stage again from the routed database; its
+commands are those of b53db43.
+
+Sign-off of the second attempt
+------------------------------
+
+``signoff run signoff/douro_iommu.toml -j 13 --record`` on the final
+database (flow b53db43), 2,387 s. Every check that the command judges passed
+outright: slack, electrical, clocks, routing (6 of 6), DRC (3 of 3), LVS
+(7 of 7), parasitics, IR, rtl, equiv, bench, coverage, mutants, crossings,
+gatesim, power, macros, placement, structure, grid, design, corners,
+exceptions, constrained, sdc and goals. The verdict was SIGNOFF FAIL only
+because the pending rows of slack, clocks and electrical, written for
+full-06, still stood; the command reports each as "nothing fails under the
+pending row: remove the row". The rows were removed.
+
+.. list-table:: Slack from the run's reports (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - 0.0057
+     - 0.1003
+     - 0.1478
+     - 0.0163
+     - 0.0132
+     - 0.0077
+   * - shift
+     - 0.4461
+     - 0.6053
+     - 0.6950
+     - 0.0163
+     - 0.0132
+     - 0.0077
+
+Static IR drop: VDD 1.75%, VSS 1.36% (limit 2%). Cell area 12,848.5 um2;
+wire length 906,948 um; power 89.4 mW.
+
+Own checks on the same database: ``checks/scan_shift/run.sh`` on sign-off's
+exported netlist passes all 16 chains; ``checks/reset_use/check.py`` passes
+(169 flop inputs); ``checks/timing_targets.sh`` with sign-off's SS.spef
+misses skew 85.8 ps (80), insertion 473.0 ps (350), hold-buffer area 6.7%
+(6) and utilization 61.0% (60), and passes the port windows (rp_ 14.9, axi_
+13.7, cfg_ 9.8 ps) and the SLVT share (5.0%). The ECO's 607 hold buffers
+took the hold-buffer share from full-06's 6.3% to 6.7%.

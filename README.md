@@ -9,57 +9,55 @@ invalidations to devices and write-ordering waits. It is one flat ASAP7 block
 at 1.0 GHz with 11 SRAM macros. Two revisions are kept: A0 on the base targets,
 and B0, an ECO on A0's routed database for tighter hold and data slew.
 
-<img src="runs/full-06/routed_clock.png" width="560" alt="Routed block of run full-06 with its clock nets drawn from driver to loads">
+<img src="runs/full-07/routed_clock.png" width="560" alt="Routed block of run full-07 with its clock nets drawn from driver to loads">
 
-The picture is the routed block of run full-06, with each clock net drawn as
+The picture is the routed block of run full-07, with each clock net drawn as
 straight lines from its driver to its loads.
 
-**Status: neither revision is signed off.** The newest sign-off run is
-full-07's first ECO attempt (RTL e3534e2, flow 18cdb1d): its ECO closed setup
-(met in every mode and corner, where full-06 missed by 19.2 ps) and data slew,
-but broke the layout, so it ends SIGNOFF FAIL on LVS and routing (236 nets
-left without wires by the swaps after routing), DRC (28,300 V1 cuts without
-their M2 end-cap, because the ECO extracted parasitics, which drops the
-router's patches, before writing its database) and hold (4.7 ps at func FF
-on 3 scan inputs). Both causes are fixed in the flow (commits 94fdc15 to
-8fc5b44); the second attempt with the fixes had not finished when this was
-written. full-06 (flow 83911fe, ECO stage off) remains the best complete
-sign-off: routing, DRC and LVS pass there, and it misses setup by 19.2 ps,
-data slew on 33 pins and clock-pin slew on 9. B0's ECO, its configuration and
-its scope checks exist and were exercised on a copy of full-03 and, in parts,
-on full-07's routed database; B0 has not been built on a routed A0 with the
-present scripts. Every miss stands in `signoff/pending` with its figure and
+**Status: A0 meets every check of `signoff` on full-07; B0 is not built.**
+The sign-off run of full-07's final database (RTL e3534e2, flow b53db43 with
+its ECO stage, `signoff run signoff/douro_iommu.toml -j 13 --record`) passed
+every check it judges (slack in both modes at every corner, electrical,
+clocks, routing, DRC, LVS, IR drop, rtl, equivalence, bench, coverage,
+mutants and the rest) and ended SIGNOFF FAIL only because three pending rows
+from full-06 (slack, clocks, electrical) still stood, which the command
+reports as rows to remove. They are removed, and a second full run for the
+verdict was started at the commit that removes them; its result is in
+`runs/full-07.rst` when it has one. The project's own target script still
+misses skew, insertion delay, the hold-buffer share and utilization (see the
+table). B0's ECO scripts exist and their new steps ran in parts on full-07's
+routed database, but B0 has not been built on A0's final database, so it is
+not signed off. Every miss stands in `signoff/pending` with its figure and
 cause.
 
 ## Targets and measured figures
 
-A0 figures are from full-06's sign-off run (flow 83911fe, ECO stage off)
-unless the run column says otherwise. B0 figures are from the ECO's trial on
-a copy of full-03's final database.
+A0 figures are from full-07's sign-off run (RTL e3534e2, flow b53db43) and
+the own checks on its database, unless the run column says otherwise. B0
+figures are from the ECO's trial on a copy of full-03's final database.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
-| Hit latency | at most 8 cycles | 7 | same RTL | bench `test=workload`, full-06 sign-off |
-| Walks in flight | `WALK_CONTEXTS` (6) | 6 | same RTL | bench `test=workload`, full-06 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 94,771 standard cells routed | | full-06 |
-| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged | full-06 sign-off |
-| Utilization | sized at 52% (own target 60%) | 60.7% routed | | full-06 |
-| Setup at 1.0 GHz | WNS 0 at SS | func -19.2 ps (69 endpoints), output -3.2 ps (2); shift meets | see the B0 record | full-06 sign-off |
-| Setup on the global routes | nearly met before detailed routing | -87.5 ps before repair, 0.0 ps after (10 ps margin) | | full-06 |
-| Hold, SS and FF | 5 ps / 10 ps uncertainty | met in both modes at every corner but one endpoint at func FF (-0.01 ps) | see the B0 record | full-06 sign-off |
-| Data slew | 150 ps / 110 ps | 33 pins over at SS, 17 at TT, 15 at FF (worst 354.1 ps) | see the B0 record | full-06 sign-off |
-| Clock-pin slew | 60 ps at TT | 65.2 ps, 9 of 13,029 pins over | frozen tree | full-06 sign-off |
-| Clock skew | 80 ps | 88.0 ps | frozen tree | full-06, own check with sign-off SS parasitics |
-| Insertion delay | 350 ps | 476.7 ps | frozen tree | full-06, own check |
-| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 15.9, axi_ 14.1, cfg_ 10.1 ps | | full-06, own check |
-| Hold buffers | 6% / 8% of cell area | 6.3% | see the B0 record | full-06, own check |
-| SLVT share | at most 32% of cells | 4.9% | | full-06, own check |
-| Static IR drop | 2% per rail | VDD 1.75%, VSS 1.36% | | full-06 sign-off |
-| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | | full-06 sign-off |
-| Coverage | 90% lines and branches | pass | same RTL | full-06 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | pass | same RTL | full-06 sign-off |
-| ECO touched cells | B0: at most 4% of A0's | | see the B0 record | |
-| ECO largest move | B0: 5 um | | see the B0 record | |
+| Hit latency | at most 8 cycles | 7 | same RTL | bench `test=workload`, full-07 sign-off |
+| Walks in flight | `WALK_CONTEXTS` (6) | 6 | same RTL | bench `test=workload`, full-07 sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 94,771 standard cells before the ECO, 910 added and 3 removed by it | | full-07 |
+| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged | full-07 sign-off |
+| Utilization | sized at 52% (own target 60%) | 61.0% routed | | full-07, own check |
+| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.7 ps, TT +100.3, FF +147.8; shift SS +446.1 | see the B0 record | full-07 sign-off |
+| Hold, SS and FF | 5 ps / 10 ps uncertainty | met: worst +7.7 ps at FF, +16.3 ps at SS, both modes | see the B0 record | full-07 sign-off |
+| Data slew | 150 ps / 110 ps | met at every corner | see the B0 record | full-07 sign-off |
+| Clock-pin slew | 60 ps at TT | met | frozen tree | full-07 sign-off |
+| Clock skew | 80 ps | 85.8 ps | frozen tree | full-07, own check with sign-off SS parasitics |
+| Insertion delay | 350 ps | 473.0 ps | frozen tree | full-07, own check |
+| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 14.9, axi_ 13.7, cfg_ 9.8 ps; sign-off passes | | full-07 |
+| Hold buffers | 6% / 8% of cell area | 6.7% | see the B0 record | full-07, own check |
+| SLVT share | at most 32% of cells | 5.0% | | full-07, own check |
+| Static IR drop | 2% per rail | VDD 1.75%, VSS 1.36% | | full-07 sign-off |
+| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | | full-07 sign-off |
+| Coverage | 90% lines and branches | pass | same RTL | full-07 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | pass | same RTL | full-07 sign-off |
+| ECO touched cells | B0: at most 4% of A0's | | not built on full-07 (trial on full-03: 9.3%) | b0-01 |
+| ECO largest move | B0: 5 um | | not measured | |
 
 ## Tools
 

@@ -86,9 +86,11 @@ Note the following about the views:
   of hold uncertainty and a 110 ps limit on data slew. They are not written
   yet, because the B0 database does not exist.
 
-The figures below come from the A0 views of run full-03. That run is not
-signed off (see the README), so they describe the present database and will
-change.
+The figures below come from the A0 views of run full-07 (flow b53db43),
+written by ``make views`` from its final database, and from the project's
+timing-target script on that database with sign-off's parasitics. Every check
+of ``signoff`` passes on that database (see the README); B0's views are not
+written yet.
 
 Clocks
 ------
@@ -104,39 +106,41 @@ this same divided clock, not by a copy divided separately, because every port
 path is a single-cycle path. The port budgets below count from the mean clock
 arrival at the block's port registers, which the block's timing views give.
 The specification allows at most 350 ps of insertion delay at the slow
-corner, and full-03 does not meet it yet. The die's tree must reach the
+corner, and full-07 does not meet it (473.0 ps to the latest register). The die's tree must reach the
 block's ``core_clk`` pin earlier than the die's own registers on these paths by
 the block's mean arrival, so that both ends of a port path are clocked
 together. The Liberty views carry the block's tree on each clock pin as a
 minimum and a maximum clock tree path.
 
-.. list-table:: Clock latency inside the block (full-03)
+.. list-table:: Clock latency inside the block (full-07)
    :header-rows: 1
    :widths: 16 22 26 18 18
 
    * - Corner
-     - ``core_clk`` mean arrival
+     - ``core_clk`` mean arrival, ``rp_`` / ``axi_`` port registers
      - ``core_clk`` tree, min to max
      - ``cfg_clk`` mean arrival
      - Pin capacitance ``core_clk`` / ``cfg_clk``
    * - SS
-     - 422 ps
-     - 231 to 601 ps
-     - 138 ps
-     - 2.2 / 10.4 fF
+     - 426 / 433 ps
+     - 353 to 477 ps
+     - 141 ps
+     - 2.5 / 13.8 fF
    * - TT
-     - 336 ps
-     - 188 to 505 ps
-     - 105 ps
-     - 2.3 / 10.8 fF
+     - 336 / 338 ps
+     - 278 to 384 ps
+     - 108 ps
+     - 2.6 / 14.2 fF
    * - FF
-     - 291 ps
-     - 165 to 454 ps
-     - 88 ps
-     - 2.5 / 11.4 fF
+     - 288 / 288 ps
+     - 239 to 334 ps
+     - 91 ps
+     - 2.7 / 14.8 fF
 
-The mean arrivals are sign-off's, and the tree and the pin capacitance are from
-the Liberty views.
+The mean arrivals are those of ``checks/timing_targets.sh`` with sign-off's
+parasitics of each corner, and the tree and the pin capacitance are from the
+Liberty views (the smallest minimum and the largest maximum clock tree path,
+rise and fall).
 
 ``cfg_clk`` runs at 200 MHz from the register ring, asynchronous to
 ``core_clk``. In scan shift both clocks come from the tester at 10 ns.
@@ -221,7 +225,7 @@ clock pins and clock-to-output tables, all with the tree included. Their hold
 arcs are large for this reason, and the die meets them by clocking its own
 registers at the block's mean arrival as above.
 
-.. list-table:: Port arcs of the Liberty views (full-03)
+.. list-table:: Port arcs of the Liberty views (full-07)
    :header-rows: 1
    :widths: 16 34 25 25
 
@@ -230,18 +234,20 @@ registers at the block's mean arrival as above.
      - Largest setup
      - Largest hold
    * - SS
-     - 280 to 956 ps
-     - 389 ps
-     - 388 ps
+     - 247 to 899 ps
+     - 296 ps
+     - 335 ps
    * - TT
-     - 204 to 754 ps
-     - 306 ps
-     - 313 ps
+     - 184 to 677 ps
+     - 234 ps
+     - 258 ps
    * - FF
-     - 162 to 665 ps
-     - 260 ps
-     - 293 ps
+     - 149 to 554 ps
+     - 201 ps
+     - 226 ps
 
+The clock-to-output figures interpolate each output's rise and fall tables
+linearly at 10 fF.
 Every one of the 627 clocked outputs is faster at FF than at SS. The other 15
 outputs are constant, and they and the 52 inputs that the block does not read
 have no arcs.
@@ -383,8 +389,12 @@ activity of 0.1, and sign-off takes the cell power of the workload run.
    * - full-03, sign-off at 0.70 V (88.6 mW in all)
      - 1.05% (7.4 mV)
      - 1.43% (10.0 mV)
+   * - full-07, sign-off at 0.70 V (89.4 mW in all)
+     - 1.75% (12.3 mV)
+     - 1.36% (9.5 mV)
 
-In full-03 the block takes 1.43 points of its 2% on VSS and 1.05 on VDD.
+In full-07, whose grid is the sparser one of pdn-01, the block takes 1.75
+points of its 2% on VDD and 1.36 on VSS.
 
 Typical SRAM views
 ------------------

@@ -212,11 +212,11 @@ tie cells; area is the standard-cell area after placement.
      - 
    * - full-07
      - e3534e2 RTL, flow f09c3de to 18cdb1d (first ECO attempt), b53db43 (second)
-     - sign-off of the first ECO attempt; second attempt running
-     - met (sign-off, every mode and corner)
+     - sign-off of both ECO attempts; the second passes every judged check
+     - +5.7 (sign-off, func SS; first attempt: met, layout broken)
      - 0.0
-     - -4.7 (sign-off, func FF, 3 scan inputs)
+     - +7.7 (sign-off, FF; first attempt: -4.7)
      - 0
-     - 0 router violations; sign-off DRC 28,300 V1.M2.EN.2 and more, 236 open nets
+     - 0 router violations, DRC and LVS pass (first attempt: 28,300 V1.M2.EN.2, 236 open nets)
      - 94,771 before the ECO; 910 added, 166 resized, 3 removed by it
-     - 
+     - 12,848.5

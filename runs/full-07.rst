@@ -203,3 +203,12 @@ misses skew 85.8 ps (80), insertion 473.0 ps (350), hold-buffer area 6.7%
 (6) and utilization 61.0% (60), and passes the port windows (rp_ 14.9, axi_
 13.7, cfg_ 9.8 ps) and the SLVT share (5.0%). The ECO's 607 hold buffers
 took the hold-buffer share from full-06's 6.3% to 6.7%.
+
+Second sign-off run: SIGNOFF PASS
+---------------------------------
+
+With the three stale rows removed (commit 973635a), ``signoff run
+signoff/douro_iommu.toml -j 14 --record`` on the same final database ended
+``SIGNOFF PASS douro_iommu: 28 passed`` in 2,672 s; not applicable: frozen,
+antenna, rebuilt, levels, faults, record. ``runs/signoff.csv`` is this run's
+record.

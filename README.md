@@ -14,21 +14,15 @@ and B0, an ECO on A0's routed database for tighter hold and data slew.
 The picture is the routed block of run full-07, with each clock net drawn as
 straight lines from its driver to its loads.
 
-**Status: A0 meets every check of `signoff` on full-07; B0 is not built.**
-The sign-off run of full-07's final database (RTL e3534e2, flow b53db43 with
-its ECO stage, `signoff run signoff/douro_iommu.toml -j 13 --record`) passed
-every check it judges (slack in both modes at every corner, electrical,
-clocks, routing, DRC, LVS, IR drop, rtl, equivalence, bench, coverage,
-mutants and the rest) and ended SIGNOFF FAIL only because three pending rows
-from full-06 (slack, clocks, electrical) still stood, which the command
-reports as rows to remove. They are removed, and a second full run for the
-verdict was started at the commit that removes them; its result is in
-`runs/full-07.rst` when it has one. The project's own target script still
-misses skew, insertion delay, the hold-buffer share and utilization (see the
-table). B0's ECO scripts exist and their new steps ran in parts on full-07's
-routed database, but B0 has not been built on A0's final database, so it is
-not signed off. Every miss stands in `signoff/pending` with its figure and
-cause.
+**Status: A0 is signed off; B0 is not built.** `signoff run
+signoff/douro_iommu.toml -j 14 --record` on full-07's final database (RTL
+e3534e2, flow b53db43 with its ECO stage; pending rows as of commit 973635a)
+ended **SIGNOFF PASS** (28 checks passed, 2,672 s). The project's own target
+script still misses skew, insertion delay, the hold-buffer share and
+utilization (see the table and `signoff/pending`). B0's ECO scripts exist and
+their new steps ran in parts on full-07's routed database, but B0 has not been
+built on A0's final database, so it is not signed off, and release 1.0 is not
+marked.
 
 ## Targets and measured figures
 

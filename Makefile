@@ -24,7 +24,7 @@ GRT_INPUTS          = flow/grt_pre.tcl flow/grt_post.tcl
 ECO_INPUTS          = flow/eco.tcl flow/eco_route.tcl flow/eco_choose.tcl flow/eco_swap.tcl
 FINAL_INPUTS        = flow/final_pre.tcl
 
-.PHONY: all synth floorplan global_place place cts grt route eco final gds signoff power-sources ci-place ci-early check-floorplan test-check-floorplan test-ci-checks image clean
+.PHONY: all synth floorplan global_place place cts grt route eco final gds signoff a0-signoff power-sources ci-place ci-early check-floorplan test-check-floorplan test-ci-checks image clean
 
 all: gds
 
@@ -97,18 +97,22 @@ gds: final
 # SIGN-OFF
 # The command's own checks in both modes at every corner, then the project's scripts for what it
 # doesn't measure. Every step runs even when an earlier one fails; make fails if any did.
+# A0's and B0's runs go side by side, seven jobs each.
 SIGNOFF_OUT = $(BUILD)/signoff/douro_iommu
-SIGNOFF_JOBS = 8
+SIGNOFF_JOBS = 7
 
 # B0 follows A0 (eco/b0.mk): its ECO, its own configuration, and the scope and target scripts.
-signoff: gds b0-gds
+# A0's sign-off starts as soon as A0's GDS stands, while B0 is still being built.
+signoff:
+	$(MAKE) --no-print-directory -j 2 -k a0-signoff b0-signoff
+
+a0-signoff: gds
 	@failed=0; \
 	signoff run signoff/douro_iommu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed=1; \
 	checks/scan_shift/run.sh $(RESULTS)/6_final.v || failed=1; \
 	checks/xprop/run.sh || failed=1; \
 	python3 checks/reset_use/check.py || failed=1; \
 	checks/timing_targets.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed=1; \
-	$(MAKE) --no-print-directory b0-signoff || failed=1; \
 	exit $$failed
 
 # CI FLOW

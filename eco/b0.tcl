@@ -39,7 +39,27 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# LEGALIZER
+# Only cells that the ECO adds or resizes may move: every other cell is locked around each
+# legalization and placed again after it. A first pass with nothing movable sets the legalizer up
+# before any buffer is inserted (in A0's ECO, a buffer inserted before that stopped the tool in the
+# legalizer with signal 8), and moves no cell.
+proc legalize {movable args} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $movable [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set failed [catch {detailed_placement {*}$args} message]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  return $failed
+}
+
 remove_fillers
+if {[legalize [dict create]]} {
+  error "B0: the legalizer could not be set up on A0's placement"
+}
 global_route -start_incremental
 
 # PARASITICS
@@ -77,7 +97,13 @@ repair_design -slew_margin 5 -verbose
 # Repair aims 5 ps past the 10 ps uncertainty at both corners, for the difference between this
 # extraction and sign-off's. Setup slack is protected.
 set hold_margin 5
+# The kit's HB1xp67 to HB4xp67 hold cells, which the platform's list bars with *xp*, are freed for
+# the hold repair alone, as in A0's ECO: they give more delay for their area than buffers, so
+# fewer cells are added.
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+set_dont_use $hold_cells
 
 # DELAY BUFFERS
 # repair_timing leaves an endpoint whose driver also feeds setup-critical logic (RSZ-0064). A buffer
@@ -116,17 +142,6 @@ report_corners repaired
 # New cells are legalized first, in the legalizer's own window, since a chain of hold buffers can
 # need several rows. Resized cells follow within 4 um along the row and 1 um across it. Every other
 # cell stays locked, so it keeps its place.
-proc legalize {movable args} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $movable [$inst getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  set failed [catch {detailed_placement {*}$args} message]
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  return $failed
-}
 
 set added [dict create]
 set resized [dict create]
@@ -139,9 +154,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "B0: [dict size $added] cells added and [dict size $resized] resized in the $mode round"
+# Where repair put each new cell, so that the record shows how far legalization took it.
+set wanted [dict create]
+foreach name [dict keys $added] {
+  dict set wanted $name [[$block findInst $name] getLocation]
+}
 if {[legalize $added]} {
   error "B0: the new cells could not be legalized"
 }
+# NEW CELLS' PLACES
+# Every new cell, where repair put it and where the legalizer placed it. A0 left free room near its
+# flops for this ECO (scripts/eco_room.tcl); a cell that found none within 5 um is listed.
+set placed [open $::env(REPORTS_DIR)/b0_${mode}_placed.csv w]
+puts $placed "instance,master,wanted_x_um,wanted_y_um,placed_x_um,placed_y_um,distance_um"
+set far 0
+dict for {name location} $wanted {
+  set inst [$block findInst $name]
+  lassign $location wx wy
+  lassign [$inst getLocation] px py
+  set distance [expr {(abs($px - $wx) + abs($py - $wy)) / $dbu}]
+  puts $placed [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f" $name [[$inst getMaster] getName] \
+    [expr {$wx / $dbu}] [expr {$wy / $dbu}] [expr {$px / $dbu}] [expr {$py / $dbu}] $distance]
+  if {$distance > 5.0} {
+    puts [format "B0: %s placed %.1f um from where repair put it" $name $distance]
+    incr far
+  }
+}
+close $placed
+puts "B0: $far of [dict size $wanted] new cells placed more than 5 um from where repair put them"
 # Should a resized cell find no room in the window, it is placed without one, and the record shows
 # how far it went.
 if {[legalize $resized -max_displacement {4 1}]} {

@@ -153,14 +153,19 @@ test-ci-checks: global_place
 
 # LAYOUT PICTURE
 # OpenROAD's save_image fails without a display here (GUI-0078), so KLayout draws the picture.
-IMAGE_STAGE ?= 3_place
-IMAGE_CLOCK ?= 0
+# IMAGE_RESULTS names another results folder (B0's), IMAGE_HIGHLIGHT a CSV of cells to mark.
+IMAGE_STAGE     ?= 3_place
+IMAGE_CLOCK     ?= 0
+IMAGE_RESULTS   ?= $(RESULTS)
+IMAGE_DEF       ?= $(BUILD)/$(IMAGE_STAGE).def
+IMAGE_PNG       ?= $(REPORTS)/$(IMAGE_STAGE).png
+IMAGE_HIGHLIGHT ?=
 
 image:
 	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def \
-		DEF_SOURCE=$(RESULTS)/$(IMAGE_STAGE).odb DEF_OUTPUT=$(BUILD)/$(IMAGE_STAGE).def
-	klayout -zz -r scripts/layout_image.py -rd def_path=$(BUILD)/$(IMAGE_STAGE).def \
-		-rd png_path=$(REPORTS)/$(IMAGE_STAGE).png -rd clock=$(IMAGE_CLOCK)
+		DEF_SOURCE=$(IMAGE_RESULTS)/$(IMAGE_STAGE).odb DEF_OUTPUT=$(IMAGE_DEF)
+	klayout -zz -r scripts/layout_image.py -rd def_path=$(IMAGE_DEF) \
+		-rd png_path=$(IMAGE_PNG) -rd clock=$(IMAGE_CLOCK) -rd highlight=$(IMAGE_HIGHLIGHT)
 
 -include model/model.mk
 

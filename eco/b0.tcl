@@ -91,7 +91,10 @@ puts "B0: [llength $kept] clock nets kept"
 report_corners before
 
 # SLEW
-repair_design -slew_margin 5 -verbose
+# Repair aims 15% under the limit (93.5 ps for 110), since nets that repair changes are timed on
+# estimates from their placement until they are routed.
+set slew_margin 15
+repair_design -slew_margin $slew_margin -verbose
 
 # HOLD
 # Repair aims 5 ps past the 10 ps uncertainty at both corners, for the difference between this
@@ -141,53 +144,92 @@ report_corners repaired
 # LEGALIZE
 # New cells are legalized first, in the legalizer's own window, since a chain of hold buffers can
 # need several rows. Resized cells follow within 4 um along the row and 1 um across it. Every other
-# cell stays locked, so it keeps its place.
-
-set added [dict create]
-set resized [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    dict set added $name 1
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dict set resized $name 1
-  }
-}
-puts "B0: [dict size $added] cells added and [dict size $resized] resized in the $mode round"
-# Where repair put each new cell, so that the record shows how far legalization took it.
-set wanted [dict create]
-foreach name [dict keys $added] {
-  dict set wanted $name [[$block findInst $name] getLocation]
-}
-if {[legalize $added]} {
-  error "B0: the new cells could not be legalized"
-}
+# cell stays locked, so it keeps its place. Each pass takes the cells added or resized since the
+# last one; settled holds every cell already legalized, with its master then.
+#
 # NEW CELLS' PLACES
-# Every new cell, where repair put it and where the legalizer placed it. A0 left free room near its
-# flops for this ECO (scripts/eco_room.tcl); a cell that found none within 5 um is listed.
+# Every new cell, where repair put it and where the legalizer placed it, goes to the record. A0 left
+# free room near its flops for this ECO (scripts/eco_room.tcl); a cell that found none within 5 um is
+# listed.
+set settled [dict create]
 set placed [open $::env(REPORTS_DIR)/b0_${mode}_placed.csv w]
 puts $placed "instance,master,wanted_x_um,wanted_y_um,placed_x_um,placed_y_um,distance_um"
 set far 0
-dict for {name location} $wanted {
-  set inst [$block findInst $name]
-  lassign $location wx wy
-  lassign [$inst getLocation] px py
-  set distance [expr {(abs($px - $wx) + abs($py - $wy)) / $dbu}]
-  puts $placed [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f" $name [[$inst getMaster] getName] \
-    [expr {$wx / $dbu}] [expr {$wy / $dbu}] [expr {$px / $dbu}] [expr {$py / $dbu}] $distance]
-  if {$distance > 5.0} {
-    puts [format "B0: %s placed %.1f um from where repair put it" $name $distance]
-    incr far
+set new_cells 0
+
+proc place_changes {} {
+  set added [dict create]
+  set resized [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::settled $name]} {
+      if {[dict get $::settled $name] ne $master} { dict set resized $name 1 }
+    } elseif {![dict exists $::masters $name]} {
+      dict set added $name 1
+    } elseif {[dict get $::masters $name] ne $master} {
+      dict set resized $name 1
+    }
   }
+  puts "B0: [dict size $added] cells added and [dict size $resized] resized since the last legalization"
+  set wanted [dict create]
+  foreach name [dict keys $added] {
+    dict set wanted $name [[$::block findInst $name] getLocation]
+  }
+  if {[legalize $added]} {
+    error "B0: the new cells could not be legalized"
+  }
+  dict for {name location} $wanted {
+    set inst [$::block findInst $name]
+    lassign $location wx wy
+    lassign [$inst getLocation] px py
+    set distance [expr {(abs($px - $wx) + abs($py - $wy)) / $::dbu}]
+    puts $::placed [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f" $name [[$inst getMaster] getName] \
+      [expr {$wx / $::dbu}] [expr {$wy / $::dbu}] [expr {$px / $::dbu}] [expr {$py / $::dbu}] $distance]
+    if {$distance > 5.0} {
+      puts [format "B0: %s placed %.1f um from where repair put it" $name $distance]
+      incr ::far
+    }
+    incr ::new_cells
+  }
+  # Should a resized cell find no room in the window, it is placed without one, and the record shows
+  # how far it went.
+  if {[legalize $resized -max_displacement {4 1}]} {
+    puts "B0: a resized cell found no room within the window, legalizing without it"
+    legalize $resized
+  }
+  foreach name [concat [dict keys $added] [dict keys $resized]] {
+    dict set ::settled $name [[[$::block findInst $name] getMaster] getName]
+  }
+  return [expr {[dict size $added] + [dict size $resized]}]
+}
+
+place_changes
+
+# SLEW ON THE LEGALIZED PLACES
+# A buffer that the legalizer takes away from where repair put it drives a longer wire than repair
+# assumed: in b0-02 the legalizer moved 54 of the func round's wire buffers by 5.1 to 18.2 um, and
+# sign-off then read 9 data pins over 110 ps (worst 143.8 ps at SS, behind one of those buffers).
+# Slew repair therefore runs again on the legalized places, and its new cells are legalized in turn,
+# until a pass changes nothing.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_design -slew_margin $slew_margin -verbose
+  if {[place_changes] == 0} break
 }
 close $placed
-puts "B0: $far of [dict size $wanted] new cells placed more than 5 um from where repair put them"
-# Should a resized cell find no room in the window, it is placed without one, and the record shows
-# how far it went.
-if {[legalize $resized -max_displacement {4 1}]} {
-  puts "B0: a resized cell found no room within the window, legalizing without it"
-  legalize $resized
+puts "B0: $far of $new_cells new cells placed more than 5 um from where repair put them"
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
 }
+puts "B0: $added cells added and $resized resized in the $mode round"
+report_corners legalized
 check_placement -verbose
 
 # CHANGED NETS

@@ -220,3 +220,23 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations, DRC and LVS pass (first attempt: 28,300 V1.M2.EN.2, 236 open nets)
      - 94,771 before the ECO; 910 added, 166 resized, 3 removed by it
      - 12,848.5
+   * - full-08
+     - e3534e2 RTL, flow 832e942 (ECO stage, final and GDS again from full-07's routed stages)
+     - ``make signoff``: A0 sign-off and own checks, then A0 ``--release``
+     - +5.7 (sign-off, func SS)
+     - 0.0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass; cell record identical to full-07's
+     - 910 added, 166 resized, 3 removed by the ECO (as full-07)
+     - 12,848.5
+   * - b0-02
+     - flow 832e942 (ECO), 06cf4ee (B0 configuration); on full-08's final database
+     - B0 ECO to GDS, B0 sign-off (fails electrical and record), own scripts, B0 views
+     - +5.3 (sign-off, func SS)
+     - 0.0
+     - +3.0 (sign-off, FF, 10 ps uncertainty)
+     - 0
+     - 0 router violations, DRC and LVS pass; 28 clock-tree and 9 data pins over 110 ps
+     - 528 added, 86 resized, 7 moved (0.64% of A0's cells)
+     - 12,907.8

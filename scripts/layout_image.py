@@ -1,7 +1,9 @@
 # Draw a placed DEF as a PNG: klayout -zz -r scripts/layout_image.py -rd def_path=IN.def -rd png_path=OUT.png
 # Cells are grey, SRAMs blue with their pin edge in red, and ports yellow. Supply wiring is left out.
 # -rd picture_width=N sets the width in pixels. With -rd clock=1 each clock net is drawn as straight
-# lines from its driver to its loads, in green.
+# lines from its driver to its loads, in green. With -rd highlight=FILE.csv the cells named in the first
+# column of that file (its first line is a header) are drawn in magenta, each 1 um larger on every side so
+# that a single cell shows at the picture's scale.
 import sys
 
 import pya
@@ -16,7 +18,7 @@ dbu = design["dbu"]
 layout = pya.Layout()
 layout.dbu = 1.0 / dbu
 top = layout.create_cell("douro_iommu")
-names = ("die", "cells", "macros", "pin_edges", "ports", "clock")
+names = ("die", "cells", "macros", "pin_edges", "ports", "clock", "highlight")
 layers = {name: layout.layer(index, 0) for index, name in enumerate(names, 1)}
 
 die = design["die"]
@@ -38,6 +40,25 @@ for name, (master, status, x, y, orient) in design["components"].items():
             top.shapes(layers["pin_edges"]).insert(pya.Box(box.left, box.bottom, box.left + edge, box.top))
     else:
         top.shapes(layers["cells"]).insert(box)
+
+# HIGHLIGHTED CELLS
+highlight_path = globals().get("highlight", "")
+if highlight_path:
+    with open(highlight_path) as handle:
+        rows = handle.read().splitlines()[1:]
+    wanted = {row.split(",")[0] for row in rows if row}
+    missing = [name for name in wanted if name not in design["components"]]
+    if missing:
+        raise SystemExit("highlight: %d cells not in the DEF, first %s" % (len(missing), missing[0]))
+    grow = round(1.0 * dbu)
+    for name in wanted:
+        master, status, x, y, orient = design["components"][name]
+        width, height = sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        top.shapes(layers["highlight"]).insert(
+            pya.Box(x - grow, y - grow, x + round(width * dbu) + grow, y + round(height * dbu) + grow))
+    print("cells highlighted: %d" % len(wanted))
 
 mark = round(0.6 * dbu)
 for name, (layer, position) in design["pins"].items():
@@ -81,7 +102,7 @@ view = pya.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
 colours = {"die": 0x404040, "cells": 0x9a9a9a, "macros": 0x2f5fd0, "pin_edges": 0xe02020, "ports": 0xf0d000,
-           "clock": 0x10a030}
+           "clock": 0x10a030, "highlight": 0xd020c0}
 for name, index in layers.items():
     properties = pya.LayerPropertiesNode()
     properties.source = "%d/0" % layout.get_info(index).layer

@@ -14,44 +14,60 @@ and B0, an ECO on A0's routed database for tighter hold and data slew.
 The picture is the routed block of run full-07, with each clock net drawn as
 straight lines from its driver to its loads.
 
-**Status: A0 is signed off; B0 is not built.** `signoff run
-signoff/douro_iommu.toml -j 14 --record` on full-07's final database (RTL
-e3534e2, flow b53db43 with its ECO stage; pending rows as of commit 973635a)
-ended **SIGNOFF PASS** (28 checks passed, 2,672 s). The project's own target
-script still misses skew, insertion delay, the hold-buffer share and
-utilization (see the table and `signoff/pending`). B0's ECO scripts exist and
-their new steps ran in parts on full-07's routed database, but B0 has not been
-built on A0's final database, so it is not signed off, and release 1.0 is not
-marked.
+**Status: A0 is signed off and passes the release bars; B0 is built and
+does not pass; release 1.0 is not marked.**
+
+- A0: `make signoff` at commit 832e942 (run full-08: RTL e3534e2, the ECO
+  stage, final stage and GDS rebuilt from full-07's routed stages, with a
+  cell record identical to full-07's) ended **SIGNOFF PASS** for
+  `signoff/douro_iommu.toml` (29 checks, 4,094 s), and `signoff run
+  signoff/douro_iommu.toml --release` on the same database passed too. The
+  project's own target script still misses skew, insertion delay, the
+  hold-buffer share and utilization (see the table and `signoff/pending`).
+- B0: the ECO of `eco/b0.tcl` on full-08's final database (run b0-02)
+  touched 614 of A0's 95,689 cells (0.64%: 528 added, 86 resized, 7 moved,
+  none removed; largest move 2.484 um), and its sign-off
+  (`make b0-signoff`, commit 06cf4ee) ended **SIGNOFF FAIL** on
+  `electrical` and `record`, with setup, hold, DRC, LVS, routing, IR,
+  equivalence and the frozen scope passing. 28 of the pins over B0's 110 ps
+  slew limit are inputs of leaf clock buffers in A0's tree, which B0's scope
+  freezes, so B0 cannot meet both its slew target and its scope there; that
+  conflict stands open in `signoff/pending`. The other 9 are data pins, and
+  run b0-03 repairs them with a larger margin. `record` waits for a B0 run
+  with `--record`.
+- Release 1.0 needs both revisions to pass, or every miss to have had three
+  attempts, and neither holds for B0.
 
 ## Targets and measured figures
 
-A0 figures are from full-07's sign-off run (RTL e3534e2, flow b53db43) and
-the own checks on its database, unless the run column says otherwise. B0
-figures are from the ECO's trial on a copy of full-03's final database.
+A0 figures are from full-08's sign-off run (flow 832e942; full-07 gave the
+same) and the own checks on its database. B0 figures are from b0-02's
+sign-off (commit 06cf4ee) and the own scripts on its database.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
-| Hit latency | at most 8 cycles | 7 | same RTL | bench `test=workload`, full-07 sign-off |
-| Walks in flight | `WALK_CONTEXTS` (6) | 6 | same RTL | bench `test=workload`, full-07 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 94,771 standard cells before the ECO, 910 added and 3 removed by it | | full-07 |
-| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged | full-07 sign-off |
-| Utilization | sized at 52% (own target 60%) | 61.0% routed | | full-07, own check |
-| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.7 ps, TT +100.3, FF +147.8; shift SS +446.1 | see the B0 record | full-07 sign-off |
-| Hold, SS and FF | 5 ps / 10 ps uncertainty | met: worst +7.7 ps at FF, +16.3 ps at SS, both modes | see the B0 record | full-07 sign-off |
-| Data slew | 150 ps / 110 ps | met at every corner | see the B0 record | full-07 sign-off |
-| Clock-pin slew | 60 ps at TT | met | frozen tree | full-07 sign-off |
-| Clock skew | 80 ps | 85.8 ps | frozen tree | full-07, own check with sign-off SS parasitics |
-| Insertion delay | 350 ps | 473.0 ps | frozen tree | full-07, own check |
-| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 14.9, axi_ 13.7, cfg_ 9.8 ps; sign-off passes | | full-07 |
-| Hold buffers | 6% / 8% of cell area | 6.7% | see the B0 record | full-07, own check |
-| SLVT share | at most 32% of cells | 5.0% | | full-07, own check |
-| Static IR drop | 2% per rail | VDD 1.75%, VSS 1.36% | | full-07 sign-off |
-| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | | full-07 sign-off |
-| Coverage | 90% lines and branches | pass | same RTL | full-07 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | pass | same RTL | full-07 sign-off |
-| ECO touched cells | B0: at most 4% of A0's | | not built on full-07 (trial on full-03: 9.3%) | b0-01 |
-| ECO largest move | B0: 5 um | | not measured | |
+| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | bench `test=workload`, full-08 and b0-02 sign-off |
+| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | bench `test=workload`, full-08 and b0-02 sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 94,771 standard cells before the ECO, 910 added and 3 removed by it | 528 added by the B0 ECO | full-08, b0-02 |
+| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged (frozen check) | full-08, b0-02 sign-off |
+| Utilization | sized at 52% (own target 60%) | 61.0% routed | 61.1% | full-08, b0-02, own check |
+| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.7 ps, TT +100.3, FF +147.8; shift SS +446.1 | met: func SS +5.3 ps, TT +99.8, FF +150.7; shift SS +445.0 | full-08, b0-02 sign-off |
+| Hold, SS and FF | 5 ps / 10 ps uncertainty | met: +16.3 ps at SS, +7.7 ps at FF, both modes | met: +10.4 ps at SS, +3.0 ps at FF, both modes | full-08, b0-02 sign-off |
+| Data slew | 150 ps / 110 ps | met at every corner | **missed**: 32 pins at SS, 25 at TT, 31 at FF (28 clock-tree buffer inputs up to 140.1 ps, 9 data pins up to 143.8 ps) | full-08, b0-02 sign-off |
+| Clock-pin slew | 60 ps at TT | met (53.1 ps) | met (53.6 ps), frozen tree | full-08, b0-02 sign-off |
+| Clock skew | 80 ps | 85.8 ps | 89.3 ps, frozen tree | full-08, b0-02, own check with sign-off SS parasitics |
+| Insertion delay | 350 ps | 473.0 ps | 471.5 ps, frozen tree | full-08, b0-02, own check |
+| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 14.9, axi_ 13.7, cfg_ 9.8 ps; sign-off passes | own rp_ 16.7, axi_ 15.0, cfg_ 9.7 ps; sign-off passes | full-08, b0-02 |
+| Hold buffers | 6% / 8% of cell area | 6.7% (missed) | 6.8% (met) | full-08, b0-02, own checks |
+| SLVT share | at most 32% of cells | 5.0% | 5.1% | full-08, b0-02, own check |
+| Static IR drop | 2% per rail | VDD 1.75%, VSS 1.36% | VDD 1.75%, VSS 1.36% | full-08, b0-02 sign-off |
+| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | 0; DRC pass; LVS pass | full-08, b0-02 sign-off |
+| Equivalence | ECO result equals A0's netlist | | `equiv` and `rtl` pass; `frozen` (clock tree, logic, ports, pins, outline) passes | b0-02 sign-off |
+| Coverage | 90% lines and branches | pass | pass | full-08, b0-02 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | pass | pass | full-08, b0-02 sign-off |
+| ECO touched cells | B0: at most 4% of A0's | | 614 of 95,689 (0.64%): 528 added, 86 resized, 7 moved, 0 removed | b0-02, sign-off goals and `checks/b0_scope.sh` |
+| ECO largest move | B0: 5 um | | 2.484 um | b0-02, `checks/b0_scope.sh` |
+| Release bars | `signoff run --release` | pass | not run to a verdict (see b0-02) | full-08 |
 
 ## Tools
 
@@ -72,16 +88,20 @@ KLayout, and rumur (Debian package, for `make model` only).
 | `make views`, `make views-b0` | the hand-off views of each revision in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make ci-place` | the flow through global placement with the setup, constraint, macro, supply and floorplan checks |
 | `make model` | the two Murphi models of the invalidation protocol (about five minutes, outside CI) |
-| `make image` | a layout picture; `IMAGE_STAGE` names the database, `IMAGE_CLOCK=1` draws the clock nets |
+| `make image` | a layout picture; `IMAGE_STAGE` names the database, `IMAGE_CLOCK=1` draws the clock nets, `IMAGE_RESULTS` names another results folder (B0's), `IMAGE_HIGHLIGHT` a CSV of cells to mark |
 
-`.ci/run` passed in 2,008 s (33.5 minutes, 6 of 6 checks) from a fresh clone
-with an empty HOME, beside a detailed route, against an aim of 20 minutes; the
-version before it took 2,188 s (36.5 minutes). The function checks (bench,
-coverage, mutants at `-j 6`) end after about 10 minutes, and the own checks
-and sign-off's early checks now run beside the flow, so the critical path is
-the flow itself: synthesis (about 6 minutes), floorplan (8, of which the IR
-estimate 6) and global placement (13). Shortening that without dropping a
-check is still open.
+`.ci/run` passed in 1,864 s (31 minutes) at the last landing, against an aim
+of 20 minutes (2,008 s the time before, beside a detailed route). The
+function checks (bench, coverage, mutants at `-j 6`) end after about 10
+minutes, and the own checks and sign-off's early checks run beside the flow,
+so the critical path is the flow itself: synthesis (about 6 minutes),
+floorplan (8, of which the IR estimate 6) and global placement (13).
+Shortening that without dropping a check is still open.
+
+`make signoff` runs A0's and B0's sign-off side by side (seven jobs each);
+A0's starts as soon as A0's GDS stands. Two sign-off runs and the router
+together fit the machine's 47 GB; a third sign-off run beside them was
+killed for memory (b0-02).
 
 A stage is run again when the content of its inputs changes. `build/` holds
 every result and can be removed; `make` rebuilds it from the committed files.
@@ -111,6 +131,29 @@ per item and fails on a miss or on any missing input.
 
 The flow is flat, so the timing that `signoff` reports is flat timing of the
 whole block.
+
+- `scripts/worst_paths.py SIGNOFF_OUT CHECK`: the worst paths of sign-off's
+  timing reports per mode and corner, for run records (a report, not a check;
+  it stops on a report without paths).
+
+## Open items and known weaknesses
+
+- A0's own targets: skew 85.8 ps (80), insertion 473.0 ps (350), hold
+  buffers 6.7% (6) and utilization 61.0% (60) miss after three attempts each
+  (`signoff/pending`, runs cts-01 to cts-03, full-06, hold-01, full-07).
+- B0's data slew: A0's tree has four sixth-level nets whose leaf-buffer
+  inputs read up to 140.1 ps. They meet A0's 150 ps and sign-off's clock-pin
+  check (which reads register clock pins at TT), but not B0's 110 ps, and
+  B0's scope freezes the tree. The specification's 60 ps clock limit, read
+  for every pin of the tree rather than for clock pins, would not hold for
+  them in A0 either.
+- Both ECOs route every signal net again from its guides rather than the
+  touched nets alone (the router stopped on DRT-1231 with the other wires
+  kept, b0-01; it took up every guide with them, full-06).
+- The A0 and B0 ECO scripts repeat some procedures (the slew-driver swap,
+  the SPEF annotation, the swap loop); joining them changes A0's ECO inputs
+  and reruns that stage.
+- CI takes 31 minutes against an aim of 20.
 
 ## Documents
 

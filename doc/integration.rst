@@ -83,19 +83,20 @@ Note the following about the views:
   because the database has supply ports. The LEF gives them as power and
   ground pins, and the netlist leaves them out.
 * B0's views are written with the B0 constraints, which are A0's with 10 ps
-  of hold uncertainty and a 110 ps limit on data slew. Those of run b0-02
-  were written by ``make views-b0`` from a B0 database that does not pass
-  sign-off (data slew, see the README), so they are for trial integration
-  only. B0 keeps A0's tree, pins and outline.
+  of hold uncertainty and a 110 ps limit on data slew. Those of runs b0-02
+  and b0-03 were written by ``make views-b0`` from B0 databases that do not
+  pass sign-off (data slew, see the README), so they are for trial
+  integration only. B0 keeps A0's tree, pins and outline.
 
 The figures below come from the A0 views of run full-07 (flow b53db43),
 written by ``make views`` from its final database, and from the project's
 timing-target script on that database with sign-off's parasitics. Every check
 of ``signoff`` passes on that database (see the README; full-08 rebuilt it
-with the same cell record and passed again). In B0's Liberty views of b0-02
-the fastest clock-to-output is 139.8 ps at FF and 229.4 ps at SS (A0: 138.9
-and 228.4 ps), and each of the 627 clocked outputs is faster at FF than at SS
-(a one-off comparison of the two files).
+with the same cell record and passed again). In B0's Liberty views the
+fastest clock-to-output is 139.8 ps at FF and 229.4 ps at SS in b0-02, and
+137.6 and 227.5 ps in b0-03 (A0: 138.9 and 228.4 ps), and in both runs each
+of the 627 clocked outputs is faster at FF than at SS (a one-off comparison of
+the two files, not a committed check).
 
 Clocks
 ------

@@ -90,7 +90,15 @@ Sign-off
 --------
 
 ``signoff run signoff/douro_iommu_b0.toml -j 13 --record`` at commit
-8689dc7, with ``checks/b0_scope.sh`` beside it: SIGNOFF_LINE
+8689dc7, with ``checks/b0_scope.sh`` beside it: **SIGNOFF FAIL**, 28 checks passed,
+``electrical`` open (its pending row), ``record`` failed, 2,395 s. ``record``
+failed only because the pending row written for b0-02's missing B0 rows
+stood over nothing: this run wrote B0's 21 figures to ``runs/signoff.csv``,
+and the row is removed. Setup func SS +2.5 ps, TT +97.3, FF +147.2; shift SS
++432.8, TT +598.1, FF +691.2; clock-pin slew 51.7 ps at TT; IR drop VDD
+1.77%, VSS 1.36%; cell area 13,060.2 um2; power 89.5 mW; sign-off's touched
+share 2.27% (a cell both resized and moved counted twice); ``frozen``,
+``equiv``, ``rtl``, ``drc``, ``lvs`` and ``routing`` pass.
 
 ``electrical`` is open (the pending row): 35 pins over 110 ps at SS, 28 at
 TT, 30 at FF, in both modes. 21 to 23 of them at each corner are the leaf
@@ -105,7 +113,12 @@ parasitics that the rerouting then replaces, whether those were placement
 estimates or A0's wires. The setup drop from -1.2 to -57.9 ps across the
 router shows the same gap.
 
-Hold, both modes, 10 ps uncertainty: HOLD_LINE
+Hold, both modes, 10 ps uncertainty: +9.6 ps at SS, +7.5 ps at TT, +2.2 ps
+at FF (``scripts/worst_paths.py``): at FF ``u_walker.gen_slot[0].busy`` to
+``gen_entry[0].slot[2]`` (+2.2) and ``gen_entry[2].req[14]`` to
+``gen_entry[3].req[12]`` (+3.0); at SS ``u_fabric_port.rd_data[94]`` to
+``u_walker.gen_context[2].addr[7]`` (+9.6). The ECO's own timing read -0.4 ps
+at FF, so sign-off read 2.6 ps more, as in b0-02 (1.5 against 3.0).
 
 Next
 ----

@@ -240,3 +240,13 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations, DRC and LVS pass; 28 clock-tree and 9 data pins over 110 ps
      - 528 added, 86 resized, 7 moved (0.64% of A0's cells)
      - 12,907.8
+   * - b0-03
+     - eco/b0.tcl of 8689dc7 (slew 15% under the limit, again after legalization); on full-08's final database
+     - B0 ECO to GDS, B0 sign-off with ``--record`` (electrical open, record failed on a stale pending row), scope script, views
+     - +2.5 (sign-off, func SS)
+     - 0.0
+     - +2.2 (sign-off, FF, 10 ps uncertainty)
+     - 0
+     - 0 router violations, DRC and LVS pass; 28 clock-tree and 13 data pins over 110 ps
+     - 1,827 added, 273 resized, 76 moved (2.19% of A0's cells)
+     - 13,060.2

@@ -24,17 +24,19 @@ does not pass; release 1.0 is not marked.**
   signoff/douro_iommu.toml --release` on the same database passed too. The
   project's own target script still misses skew, insertion delay, the
   hold-buffer share and utilization (see the table and `signoff/pending`).
-- B0: the ECO of `eco/b0.tcl` on full-08's final database (run b0-02)
-  touched 614 of A0's 95,689 cells (0.64%: 528 added, 86 resized, 7 moved,
-  none removed; largest move 2.484 um), and its sign-off
-  (`make b0-signoff`, commit 06cf4ee) ended **SIGNOFF FAIL** on
-  `electrical` and `record`, with setup, hold, DRC, LVS, routing, IR,
-  equivalence and the frozen scope passing. 28 of the pins over B0's 110 ps
-  slew limit are inputs of leaf clock buffers in A0's tree, which B0's scope
-  freezes, so B0 cannot meet both its slew target and its scope there; that
-  conflict stands open in `signoff/pending`. The other 9 are data pins, and
-  run b0-03 repairs them with a larger margin. `record` waits for a B0 run
-  with `--record`.
+- B0: two attempts of the ECO of `eco/b0.tcl` on full-08's final database.
+  The latest, b0-03 (commit 8689dc7), touched 2,100 of A0's 95,689 cells
+  (2.19%: 1,827 added, 273 resized, 76 moved, none removed; largest move
+  3.348 um), and `signoff run signoff/douro_iommu_b0.toml --record` on it
+  ended **SIGNOFF FAIL**: `electrical` open, `record` failed on a pending row
+  that the run itself made stale (the row is now removed), and every other
+  check passing: setup, hold, DRC, LVS, routing, IR, equivalence, RTL and
+  the frozen scope. 28 of the pins over B0's 110 ps slew limit are inputs of
+  leaf clock buffers in A0's tree, which B0's scope freezes, so B0 cannot
+  meet both its slew target and its scope there; that conflict stands open in
+  `signoff/pending`. The other 13 are data pins, which two attempts (b0-02,
+  b0-03) did not bring under the limit, because the ECO routes every net
+  again after it has repaired them.
 - Release 1.0 needs both revisions to pass, or every miss to have had three
   attempts, and neither holds for B0.
 
@@ -42,7 +44,8 @@ does not pass; release 1.0 is not marked.**
 
 A0 figures are from full-08's sign-off run (flow 832e942; full-07 gave the
 same) and the own checks on its database. B0 figures are from b0-02's
-sign-off (commit 06cf4ee) and the own scripts on its database.
+sign-off (commit 06cf4ee) and the own scripts on its database, and from
+b0-03's (commit 8689dc7) where the run column names it.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
@@ -51,22 +54,22 @@ sign-off (commit 06cf4ee) and the own scripts on its database.
 | Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 94,771 standard cells before the ECO, 910 added and 3 removed by it | 528 added by the B0 ECO | full-08, b0-02 |
 | Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged (frozen check) | full-08, b0-02 sign-off |
 | Utilization | sized at 52% (own target 60%) | 61.0% routed | 61.1% | full-08, b0-02, own check |
-| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.7 ps, TT +100.3, FF +147.8; shift SS +446.1 | met: func SS +5.3 ps, TT +99.8, FF +150.7; shift SS +445.0 | full-08, b0-02 sign-off |
-| Hold, SS and FF | 5 ps / 10 ps uncertainty | met: +16.3 ps at SS, +7.7 ps at FF, both modes | met: +10.4 ps at SS, +3.0 ps at FF, both modes | full-08, b0-02 sign-off |
-| Data slew | 150 ps / 110 ps | met at every corner | **missed**: 32 pins at SS, 25 at TT, 31 at FF (28 clock-tree buffer inputs up to 140.1 ps, 9 data pins up to 143.8 ps) | full-08, b0-02 sign-off |
+| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.7 ps, TT +100.3, FF +147.8; shift SS +446.1 | met: b0-02 func SS +5.3 ps, TT +99.8, FF +150.7, shift SS +445.0; b0-03 func SS +2.5 ps, shift SS +432.8 | full-08, b0-02 and b0-03 sign-off |
+| Hold, SS and FF | 5 ps / 10 ps uncertainty | met: +16.3 ps at SS, +7.7 ps at FF, both modes | met: b0-02 +10.4 ps at SS, +3.0 ps at FF; b0-03 +9.6 and +2.2 ps; both modes | full-08, b0-02 and b0-03 sign-off |
+| Data slew | 150 ps / 110 ps | met at every corner | **missed**: b0-02 32 pins at SS (28 clock-tree buffer inputs up to 140.1 ps over all corners, 9 data pins up to 143.8 ps); b0-03 35 at SS (13 data pins up to 139.6 ps) | full-08, b0-02 and b0-03 sign-off |
 | Clock-pin slew | 60 ps at TT | met (53.1 ps) | met (53.6 ps), frozen tree | full-08, b0-02 sign-off |
 | Clock skew | 80 ps | 85.8 ps | 89.3 ps, frozen tree | full-08, b0-02, own check with sign-off SS parasitics |
 | Insertion delay | 350 ps | 473.0 ps | 471.5 ps, frozen tree | full-08, b0-02, own check |
 | Port-register window | 25 ps own, 50 ps sign-off | own rp_ 14.9, axi_ 13.7, cfg_ 9.8 ps; sign-off passes | own rp_ 16.7, axi_ 15.0, cfg_ 9.7 ps; sign-off passes | full-08, b0-02 |
-| Hold buffers | 6% / 8% of cell area | 6.7% (missed) | 6.8% (met) | full-08, b0-02, own checks |
+| Hold buffers | 6% / 8% of cell area | 6.7% (missed) | b0-02 6.8%, b0-03 6.7% (met) | full-08, b0-02, b0-03, own checks |
 | SLVT share | at most 32% of cells | 5.0% | 5.1% | full-08, b0-02, own check |
 | Static IR drop | 2% per rail | VDD 1.75%, VSS 1.36% | VDD 1.75%, VSS 1.36% | full-08, b0-02 sign-off |
 | Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | 0; DRC pass; LVS pass | full-08, b0-02 sign-off |
 | Equivalence | ECO result equals A0's netlist | | `equiv` and `rtl` pass; `frozen` (clock tree, logic, ports, pins, outline) passes | b0-02 sign-off |
 | Coverage | 90% lines and branches | pass | pass | full-08, b0-02 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | pass | pass | full-08, b0-02 sign-off |
-| ECO touched cells | B0: at most 4% of A0's | | 614 of 95,689 (0.64%): 528 added, 86 resized, 7 moved, 0 removed | b0-02, sign-off goals and `checks/b0_scope.sh` |
-| ECO largest move | B0: 5 um | | 2.484 um | b0-02, `checks/b0_scope.sh` |
+| ECO touched cells | B0: at most 4% of A0's | | b0-02: 614 of 95,689 (0.64%): 528 added, 86 resized, 7 moved, 0 removed; b0-03: 2,100 (2.19%): 1,827 added, 273 resized, 76 moved, 0 removed | b0-02, b0-03, sign-off goals and `checks/b0_scope.sh` |
+| ECO largest move | B0: 5 um | | b0-02 2.484 um; b0-03 3.348 um | b0-02, b0-03, `checks/b0_scope.sh` |
 | Release bars | `signoff run --release` | pass | not run to a verdict (see b0-02) | full-08 |
 
 ## Tools
@@ -147,6 +150,9 @@ whole block.
   B0's scope freezes the tree. The specification's 60 ps clock limit, read
   for every pin of the tree rather than for clock pins, would not hold for
   them in A0 either.
+- B0's data pins over 110 ps (13 in b0-03): the ECO repairs slew, then routes
+  every net again, and the new wires undo part of the repair. The next attempt
+  routes only the touched nets or repairs after routing.
 - Both ECOs route every signal net again from its guides rather than the
   touched nets alone (the router stopped on DRT-1231 with the other wires
   kept, b0-01; it took up every guide with them, full-06).

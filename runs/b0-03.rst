@@ -76,7 +76,10 @@ brought it to +5.2 ps.
 Cells: 1,827 added (127 hold cells, 1,700 slew buffers), 273 resized, 76
 moved (all of them resized too), none removed: 2,100 of A0's 95,689 cells,
 2.19%. ``checks/b0_scope.sh``: largest move 3.348 um (``_069843_``), touched
-2.195%, hold buffers 6.713% of cell area, SCOPE PASS. Of the new cells, 124
+2.195%, hold buffers 6.713% of cell area, SCOPE PASS. ``checks/timing_targets.sh`` with B0's
+settings on sign-off's SS parasitics: skew 93.9 ps and insertion 473.1 ps (A0's
+frozen tree) and utilization 61.5% miss; port windows rp_ 16.6, axi_ 13.3, cfg_ 10.7 ps,
+hold buffers 6.7% of cell area (B0's 8%) and SLVT 5.2% pass. Of the new cells, 124
 were placed more than 5 um from where repair put them, all slew buffers (120
 wire buffers up to 19.9 um, 4 load buffers up to 8.2 um); no hold cell (at
 most 3.4 um).

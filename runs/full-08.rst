@@ -64,6 +64,13 @@ constant outputs and unread inputs under ``[[allow]]``. The run was stopped
 there, the rows were added (commit 06cf4ee), and ``make b0-signoff`` ran
 B0's half again (see b0-02).
 
+The routed block with its clock nets drawn from driver to loads (``make image
+IMAGE_STAGE=6_final IMAGE_CLOCK=1``), the same picture as full-07's since the
+cells and places are the same:
+
+.. image:: full-08/routed_clock.png
+   :width: 700
+
 A0 release run
 --------------
 

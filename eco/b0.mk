@@ -2,19 +2,21 @@
 # Hold and slew repair for the B0 stepping on A0's final database, which is the one A0 signs off and
 # streams to GDS. The final stage adds no metal fill, so its wires are those of 5_route.odb. Each mode
 # gets a round of its own, because OpenROAD's multi-mode scenes timed no path of this database and
-# stopped in hold repair. The detailed router routes the whole block again however small the change,
-# so the shift round routes the nets of both rounds. On the new wires, eco/b0_choose.tcl chooses in
-# func mode the threshold-flavour swaps that setup and slew still need, and eco/b0_swap.tcl sets them
-# in a session of its own, which keeps the wires. B0
-# builds in a work folder of its own, and A0's results stay as they are.
+# stopped in hold repair. The detailed router goes over the whole block however small the change, so
+# the shift round routes the nets of both rounds, and every other net keeps A0's wires.
+# eco/b0_post.tcl repairs slew again on the routed wires and routes the nets it changes;
+# eco/b0_choose.tcl then chooses in func mode the threshold-flavour swaps that setup and slew still
+# need, and eco/b0_swap.tcl sets them in a session of its own, which keeps the wires. B0 builds in a
+# work folder of its own, and A0's results stay as they are.
 B0_BUILD   = $(BUILD)/b0
 B0_RESULTS = $(B0_BUILD)/results/asap7/douro_iommu/base
+B0_OBJECTS = $(B0_BUILD)/objects/asap7/douro_iommu/base
 B0_ORFS    = $$ORFS_MAKE WORK_HOME=$(B0_BUILD) B0_START=$(RESULTS)/6_final.odb \
              B0_SDC=$(CURDIR)/flow/sdc/douro_iommu_b0.sdc
 B0_ROUND   = $(B0_ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0.tcl
 
 # A0's own final stage record stands for its database, so B0 runs again whenever A0 changes.
-B0_INPUTS = eco/b0.mk eco/b0.tcl eco/b0_procs.tcl eco/b0_choose.tcl eco/b0_swap.tcl flow/sdc/douro_iommu_b0.sdc flow/sdc/douro_iommu.sdc $(BUILD)/hash/final
+B0_INPUTS = eco/b0.mk eco/b0.tcl eco/b0_procs.tcl eco/b0_post.tcl eco/b0_choose.tcl eco/b0_swap.tcl flow/sdc/douro_iommu_b0.sdc flow/sdc/douro_iommu.sdc $(BUILD)/hash/final
 
 .PHONY: b0 b0-gds b0-signoff
 
@@ -22,10 +24,13 @@ b0: final
 	$(STAGE) b0 "$(B0_INPUTS)" $(B0_RESULTS)/6_final.odb \
 		"$(B0_ROUND) RUN_LOG_NAME_STEM=b0_1_func B0_MODE=func B0_ROUTE=0 B0_INPUT=$(RESULTS)/6_final.odb B0_OUTPUT=b0_1_func.odb && \
 		 $(B0_ROUND) RUN_LOG_NAME_STEM=b0_2_shift B0_MODE=shift B0_ROUTE=1 B0_INPUT=$(B0_RESULTS)/b0_1_func.odb && \
-		 $(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_choose.tcl RUN_LOG_NAME_STEM=b0_3_choose B0_MODE=func \
-		   B0_INPUT=$(B0_RESULTS)/b0_routed.odb && \
-		 $(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_swap.tcl RUN_LOG_NAME_STEM=b0_4_swap B0_MODE=func \
-		   B0_INPUT=$(B0_RESULTS)/b0_routed.odb B0_OUTPUT=6_1_fill.odb && \
+		 $(B0_ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0_post.tcl RUN_LOG_NAME_STEM=b0_3_post B0_MODE=func \
+		   B0_INPUT=$(B0_RESULTS)/b0_routed.odb B0_SPEF=$(B0_OBJECTS)/b0_routed.spef \
+		   B0_OUTPUT=b0_post.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_post.spef && \
+		 $(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_choose.tcl RUN_LOG_NAME_STEM=b0_4_choose B0_MODE=func \
+		   B0_INPUT=$(B0_RESULTS)/b0_post.odb B0_SPEF=$(B0_OBJECTS)/b0_post.spef && \
+		 $(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_swap.tcl RUN_LOG_NAME_STEM=b0_5_swap B0_MODE=func \
+		   B0_INPUT=$(B0_RESULTS)/b0_post.odb B0_SPEF=$(B0_OBJECTS)/b0_post.spef B0_OUTPUT=6_1_fill.odb && \
 		 cp $(B0_RESULTS)/b0_func.sdc $(B0_RESULTS)/6_1_fill.sdc && \
 		 cp $(B0_RESULTS)/b0_func.sdc $(B0_RESULTS)/6_final.sdc && \
 		 $(B0_ORFS) do-6_report"

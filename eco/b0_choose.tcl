@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(B0_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set routed_spef $::env(OBJECTS_DIR)/b0_routed.spef
+set routed_spef $::env(B0_SPEF)
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $routed_spef

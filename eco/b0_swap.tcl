@@ -53,7 +53,7 @@ set ::clock_tree_built 1
 read_sdc $::env(B0_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/b0_routed.spef
+  read_spef -corner $corner $::env(B0_SPEF)
 }
 report_corners swapped
 

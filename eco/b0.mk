@@ -1,19 +1,20 @@
 # B0 ECO
 # Hold and slew repair for the B0 stepping on A0's final database, which is the one A0 signs off and
 # streams to GDS. The final stage adds no metal fill, so its wires are those of 5_route.odb. Each mode
-# gets a round of its own, because OpenROAD's multi-mode scenes timed no path of this database and
-# stopped in hold repair. The detailed router goes over the whole block however small the change, so
-# the shift round routes the nets of both rounds, and every other net keeps A0's wires.
-# eco/b0_post.tcl repairs slew again on the routed wires and routes the nets it changes;
-# eco/b0_choose.tcl then chooses in func mode the threshold-flavour swaps that setup and slew still
-# need, and eco/b0_swap.tcl sets them in a session of its own, which keeps the wires. B0 builds in a
-# work folder of its own, and A0's results stay as they are.
+# gets a round of its own (eco/b0.tcl), because OpenROAD's multi-mode scenes timed no path of this
+# database and stopped in hold repair. Each round routes the nets it changed and keeps every other
+# wire, and writes its extracted wires for the next. eco/b0_post.tcl, once a mode, repairs slew
+# again on the routed wires and routes the nets it changes; eco/b0_choose.tcl then chooses in func
+# mode the threshold-flavour swaps that setup and slew still need, and eco/b0_swap.tcl sets them in
+# a session of its own, which keeps the wires. B0 builds in a work folder of its own, and A0's
+# results stay as they are.
 B0_BUILD   = $(BUILD)/b0
 B0_RESULTS = $(B0_BUILD)/results/asap7/douro_iommu/base
 B0_OBJECTS = $(B0_BUILD)/objects/asap7/douro_iommu/base
 B0_ORFS    = $$ORFS_MAKE WORK_HOME=$(B0_BUILD) B0_START=$(RESULTS)/6_final.odb \
              B0_SDC=$(CURDIR)/flow/sdc/douro_iommu_b0.sdc
 B0_ROUND   = $(B0_ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0.tcl
+B0_POST    = $(B0_ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0_post.tcl
 
 # A0's own final stage record stands for its database, so B0 runs again whenever A0 changes.
 B0_INPUTS = eco/b0.mk eco/b0.tcl eco/b0_procs.tcl eco/b0_post.tcl eco/b0_choose.tcl eco/b0_swap.tcl flow/sdc/douro_iommu_b0.sdc flow/sdc/douro_iommu.sdc $(BUILD)/hash/final
@@ -22,14 +23,19 @@ B0_INPUTS = eco/b0.mk eco/b0.tcl eco/b0_procs.tcl eco/b0_post.tcl eco/b0_choose.
 
 b0: final
 	$(STAGE) b0 "$(B0_INPUTS)" $(B0_RESULTS)/6_final.odb \
-		"$(B0_ROUND) RUN_LOG_NAME_STEM=b0_1_func B0_MODE=func B0_ROUTE=0 B0_INPUT=$(RESULTS)/6_final.odb B0_OUTPUT=b0_1_func.odb && \
-		 $(B0_ROUND) RUN_LOG_NAME_STEM=b0_2_shift B0_MODE=shift B0_ROUTE=1 B0_INPUT=$(B0_RESULTS)/b0_1_func.odb && \
-		 $(B0_ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0_post.tcl RUN_LOG_NAME_STEM=b0_3_post B0_MODE=func \
+		"$(B0_ROUND) RUN_LOG_NAME_STEM=b0_1_func B0_MODE=func B0_INPUT=$(RESULTS)/6_final.odb \
+		   B0_SPEF=$(RESULTS)/6_final.spef B0_OUTPUT=b0_1_func.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_1_func.spef && \
+		 $(B0_ROUND) RUN_LOG_NAME_STEM=b0_2_shift B0_MODE=shift B0_INPUT=$(B0_RESULTS)/b0_1_func.odb \
+		   B0_SPEF=$(B0_OBJECTS)/b0_1_func.spef B0_OUTPUT=b0_routed.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_routed.spef && \
+		 $(B0_POST) RUN_LOG_NAME_STEM=b0_3_post_func B0_MODE=func \
 		   B0_INPUT=$(B0_RESULTS)/b0_routed.odb B0_SPEF=$(B0_OBJECTS)/b0_routed.spef \
+		   B0_OUTPUT=b0_post_func.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_post_func.spef && \
+		 $(B0_POST) RUN_LOG_NAME_STEM=b0_4_post_shift B0_MODE=shift \
+		   B0_INPUT=$(B0_RESULTS)/b0_post_func.odb B0_SPEF=$(B0_OBJECTS)/b0_post_func.spef \
 		   B0_OUTPUT=b0_post.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_post.spef && \
-		 $(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_choose.tcl RUN_LOG_NAME_STEM=b0_4_choose B0_MODE=func \
+		 $(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_choose.tcl RUN_LOG_NAME_STEM=b0_5_choose B0_MODE=func \
 		   B0_INPUT=$(B0_RESULTS)/b0_post.odb B0_SPEF=$(B0_OBJECTS)/b0_post.spef && \
-		 $(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_swap.tcl RUN_LOG_NAME_STEM=b0_5_swap B0_MODE=func \
+		 $(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_swap.tcl RUN_LOG_NAME_STEM=b0_6_swap B0_MODE=func \
 		   B0_INPUT=$(B0_RESULTS)/b0_post.odb B0_SPEF=$(B0_OBJECTS)/b0_post.spef B0_OUTPUT=6_1_fill.odb && \
 		 cp $(B0_RESULTS)/b0_func.sdc $(B0_RESULTS)/6_1_fill.sdc && \
 		 cp $(B0_RESULTS)/b0_func.sdc $(B0_RESULTS)/6_final.sdc && \

@@ -26,11 +26,15 @@ if {[legalize [dict create]]} {
 global_route -start_incremental
 
 # PARASITICS
-# Routed nets take the extracted SPEF. Nets without wires, which an earlier round changed, keep an
-# estimate from their placement, as does every net that repair changes. Estimates from global routes
-# slowed hold repair to about 25 endpoints a minute.
+# Every net takes the extracted wires of the database read (B0_SPEF: A0's final SPEF, then the SPEF
+# that the func round writes), and every net that repair changes an estimate from its placement.
+# Estimates from global routes slowed hold repair to about 25 endpoints a minute. The SPEF is read,
+# not extracted here, since extraction drops the router's patches from the wires in the session,
+# and this session writes the database.
 estimate_parasitics -placement
-annotate $::env(OBJECTS_DIR)/b0_${mode}_start.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(B0_SPEF)
+}
 
 # CONSTRAINTS
 # The B0 SDC picks its mode from SIGNOFF_MODE, and sets port budgets from the built tree's mean
@@ -109,22 +113,18 @@ foreach net $kept { $net setDoNotTouch 0 }
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/b0_${mode}_congestion.rpt
 
 # ROUTE
-# The detailed router goes over the whole block, however small the change, so only the last round
-# routes, and an earlier round leaves its nets with global routes. It routes the nets of both rounds,
-# which have no wires, and keeps A0's wires on every other net (route_touched in eco/b0_procs.tcl).
-# ASAP7 has no antenna rules.
-if {!$::env(B0_ROUTE)} {
-  write_db $::env(RESULTS_DIR)/$::env(B0_OUTPUT)
-  write_sdc $::env(RESULTS_DIR)/b0_$mode.sdc
-  exit
-}
+# Each round routes the nets it changed, which have no wires, and keeps every other wire
+# (route_touched in eco/b0_procs.tcl). A round that left its nets with global routes for the next
+# one to route (b0-04's first try) gave the detailed router 3,591 nets whose guides the next session
+# did not have: 3,533,287 violations in its first pass, then a crash (signal 11). ASAP7 has no
+# antenna rules.
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr unrouted }
 }
-puts "B0: $unrouted nets without wires, of both rounds"
-route_touched $::env(REPORTS_DIR)/b0_drc.rpt
+puts "B0: $unrouted nets without wires"
+route_touched $::env(REPORTS_DIR)/b0_${mode}_drc.rpt
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -133,12 +133,11 @@ check_placement -verbose
 
 # The routed database is written before the extraction, which drops the router's patches (A0's ECO
 # in full-07 extracted first, and sign-off's DRC found 28,300 V1 cuts without their M2 end-cap).
-write_db $::env(RESULTS_DIR)/b0_routed.odb
+write_db $::env(RESULTS_DIR)/$::env(B0_OUTPUT)
 write_sdc $::env(RESULTS_DIR)/b0_$mode.sdc
-set routed_spef $::env(OBJECTS_DIR)/b0_routed.spef
-annotate $routed_spef
+annotate $::env(B0_OUTPUT_SPEF)
 report_corners routed
 
-# Slew is repaired again on these wires by eco/b0_post.tcl. The threshold-flavour swaps that setup
-# and slew still need after that are chosen in func mode by eco/b0_choose.tcl, and set by
+# Slew is repaired again on the routed wires by eco/b0_post.tcl. The threshold-flavour swaps that
+# setup and slew still need after that are chosen in func mode by eco/b0_choose.tcl, and set by
 # eco/b0_swap.tcl.

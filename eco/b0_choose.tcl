@@ -41,12 +41,19 @@ report_corners routed
 # swaps: it saves the routed database first and writes the choice as a list of masters, which
 # eco/b0_swap.tcl sets by odb on the saved database in a fresh session, where the wires stay.
 proc swap_slow_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
+  # Without -scene the report reads one corner only, so each is read in turn.
+  set text ""
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scene $corner
+    append text [sta::redirect_string_end] "\n"
+  }
   set swapped 0
+  set seen [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
     # A name that the database does not resolve is reported and left, not guessed at.
     if {[catch {
       if {[string first / $name] >= 0} {

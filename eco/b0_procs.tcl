@@ -277,9 +277,12 @@ proc route_touched {drc_report} {
     }
     set nets 0
     foreach {line pin} $pins {
-      set pin [string map {\\ ""} $pin]
+      # The router prints the name as the database holds it, brackets escaped.
       set slash [string last / $pin]
       set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
       if {$inst eq "NULL"} { error "B0: DRT-1231 names $pin, which is not in the database" }
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       puts "B0: DRT-1231 on $pin, net [$net getName] is routed again"

@@ -2,8 +2,9 @@
 # Hold and slew repair for the B0 stepping on A0's final database, which is the one A0 signs off and
 # streams to GDS. The final stage adds no metal fill, so its wires are those of 5_route.odb. Each mode
 # gets a round of its own (eco/b0.tcl), because OpenROAD's multi-mode scenes timed no path of this
-# database and stopped in hold repair. Each round routes the nets it changed and keeps every other
-# wire, and writes its extracted wires for the next. eco/b0_post.tcl, once a mode, repairs slew
+# database and stopped in hold repair. The func round routes every signal net again; the shift round
+# routes the nets it changed and keeps every other wire; each writes its extracted wires for the
+# next. eco/b0_post.tcl, once a mode, repairs slew
 # again on the routed wires and routes the nets it changes; eco/b0_choose.tcl then chooses in func
 # mode the threshold-flavour swaps that setup and slew still need, and eco/b0_swap.tcl sets them in
 # a session of its own, which keeps the wires. B0 builds in a work folder of its own, and A0's
@@ -23,9 +24,9 @@ B0_INPUTS = eco/b0.mk eco/b0.tcl eco/b0_procs.tcl eco/b0_post.tcl eco/b0_choose.
 
 b0: final
 	$(STAGE) b0 "$(B0_INPUTS)" $(B0_RESULTS)/6_final.odb \
-		"$(B0_ROUND) RUN_LOG_NAME_STEM=b0_1_func B0_MODE=func B0_INPUT=$(RESULTS)/6_final.odb \
+		"$(B0_ROUND) RUN_LOG_NAME_STEM=b0_1_func B0_MODE=func B0_ROUTE=all B0_INPUT=$(RESULTS)/6_final.odb \
 		   B0_SPEF=$(RESULTS)/6_final.spef B0_OUTPUT=b0_1_func.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_1_func.spef && \
-		 $(B0_ROUND) RUN_LOG_NAME_STEM=b0_2_shift B0_MODE=shift B0_INPUT=$(B0_RESULTS)/b0_1_func.odb \
+		 $(B0_ROUND) RUN_LOG_NAME_STEM=b0_2_shift B0_MODE=shift B0_ROUTE=touched B0_INPUT=$(B0_RESULTS)/b0_1_func.odb \
 		   B0_SPEF=$(B0_OBJECTS)/b0_1_func.spef B0_OUTPUT=b0_routed.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_routed.spef && \
 		 $(B0_POST) RUN_LOG_NAME_STEM=b0_3_post_func B0_MODE=func \
 		   B0_INPUT=$(B0_RESULTS)/b0_routed.odb B0_SPEF=$(B0_OBJECTS)/b0_routed.spef \

@@ -113,18 +113,25 @@ foreach net $kept { $net setDoNotTouch 0 }
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/b0_${mode}_congestion.rpt
 
 # ROUTE
-# Each round routes the nets it changed, which have no wires, and keeps every other wire
-# (route_touched in eco/b0_procs.tcl). A round that left its nets with global routes for the next
-# one to route (b0-04's first try) gave the detailed router 3,591 nets whose guides the next session
-# did not have: 3,533,287 violations in its first pass, then a crash (signal 11). ASAP7 has no
-# antenna rules.
+# The func round routes every signal net again from its guides (route_all in eco/b0_procs.tcl), as
+# b0-03 did. In b0-04, routing its 3,581 nets with A0's other wires kept stopped twice with DRT-1231
+# on flop inputs that the ECO had not touched, and the third attempt ended with 875 violations that
+# 60 passes did not reduce. Both rounds' wires are then B0's own, and the shift round, which changes
+# a few nets, routes only those (route_touched), as the post-route step does. A round that left its
+# nets with global routes for the next one to route (b0-04's first try) gave the detailed router
+# 3,591 nets without wires and 3,533,287 violations in its first pass, then a crash (signal 11), so
+# each round routes in the session that changed the nets. ASAP7 has no antenna rules.
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr unrouted }
 }
 puts "B0: $unrouted nets without wires"
-route_touched $::env(REPORTS_DIR)/b0_${mode}_drc.rpt
+if {$::env(B0_ROUTE) eq "all"} {
+  route_all $::env(REPORTS_DIR)/b0_${mode}_drc.rpt
+} else {
+  route_touched $::env(REPORTS_DIR)/b0_${mode}_drc.rpt
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)

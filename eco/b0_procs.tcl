@@ -256,24 +256,48 @@ proc unroute_changed {before} {
   return $changed
 }
 
-# ROUTING OF THE TOUCHED NETS
-# The detailed router routes the nets without wires and keeps every other wire. On a routed block
-# it can stop with DRT-1231 (a pin without an access point) on a net that was not touched, whose
-# pin a new neighbour now crowds: the wires of the nets it names come off too, and it routes again.
-# A stop for any other reason, or a fourth stop, ends the ECO.
+# ROUTING
+# route_touched: the detailed router routes the nets without wires and keeps every other wire. On a
+# routed block it can stop with DRT-1231 (a pin without an access point) on a net that was not
+# touched, whose pin a new neighbour now crowds: the wires of the nets it names come off once, and it
+# routes again. Should it stop so a second time, or end with violations that its passes did not
+# clear, every signal net is routed afresh from its guides (route_all), which converged on this
+# block in b0-03. A stop for any other reason ends the ECO.
+proc route_all {drc_report} {
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "B0: every signal net is routed again from its guides"
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+
 proc route_touched {drc_report} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
     set failed [catch {
       tee -variable output [list detailed_route -output_drc $drc_report -verbose 1 \
                               -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
     } message]
     if {!$failed} {
-      puts "B0: detailed routing done in attempt $attempt"
+      set counts [regexp -all -inline {Number of violations = ([0-9]+)} $output]
+      if {[llength $counts] == 0} { error "B0: the router's output has no violation count" }
+      set left [lindex $counts end]
+      if {$left == 0} {
+        puts "B0: detailed routing of the touched nets done in attempt $attempt"
+        return
+      }
+      puts "B0: the router ended with $left violations with the other wires kept"
+      route_all $drc_report
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
     if {[llength $pins] == 0} {
       error "B0: detailed routing stopped: $message"
+    }
+    if {$attempt == 2} {
+      puts "B0: DRT-1231 a second time, on [lindex $pins 1]"
+      route_all $drc_report
+      return
     }
     set nets 0
     foreach {line pin} $pins {
@@ -294,5 +318,4 @@ proc route_touched {drc_report} {
     }
     if {$nets == 0} { error "B0: DRT-1231 again on nets that have no wires" }
   }
-  error "B0: detailed routing stopped four times"
 }

@@ -7,7 +7,10 @@ NUM_CORES      = 8
 # DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-export ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# -j1: each stage names several of the flow's targets in order, and under make signoff's -j 2 the
+# jobserver would otherwise run them side by side (synthesis read its first step's output before
+# it was written).
+export ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 export RESULTS = $(BUILD)/results/asap7/douro_iommu/base

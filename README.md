@@ -93,8 +93,8 @@ KLayout, and rumur (Debian package, for `make model` only).
 | `make model` | the two Murphi models of the invalidation protocol (about five minutes, outside CI) |
 | `make image` | a layout picture; `IMAGE_STAGE` names the database, `IMAGE_CLOCK=1` draws the clock nets, `IMAGE_RESULTS` names another results folder (B0's), `IMAGE_HIGHLIGHT` a CSV of cells to mark |
 
-`.ci/run` passed in 1,864 s (31 minutes) at the last landing, against an aim
-of 20 minutes (2,008 s the time before, beside a detailed route). The
+`.ci/run` passed in 1,446 s (24 minutes) at the last landing (commit
+2434739), against an aim of 20 minutes (1,864 s the time before). The
 function checks (bench, coverage, mutants at `-j 6`) end after about 10
 minutes, and the own checks and sign-off's early checks run beside the flow,
 so the critical path is the flow itself: synthesis (about 6 minutes),
@@ -153,13 +153,20 @@ whole block.
 - B0's data pins over 110 ps (13 in b0-03): the ECO repairs slew, then routes
   every net again, and the new wires undo part of the repair. The next attempt
   routes only the touched nets or repairs after routing.
-- Both ECOs route every signal net again from its guides rather than the
-  touched nets alone (the router stopped on DRT-1231 with the other wires
-  kept, b0-01; it took up every guide with them, full-06).
+- A0's ECO routes every signal net again from its guides (full-06), and so
+  does B0's func round: with A0's other wires kept, the router stopped on
+  DRT-1231 (b0-01, b0-04) or ended with 875 violations that 60 passes did not
+  reduce (b0-04). B0's shift round and post-route step route only the nets
+  they change.
+- A0's swap choice (`flow/eco_choose.tcl`) reads the slew report of one
+  corner only (`report_check_types` without `-scene`), so its slew swaps saw
+  the fast corner alone. A0's sign-off reads every corner and passes; B0's
+  choice reads each corner since b0-04. Changing A0's script reruns its ECO
+  stage.
 - The A0 and B0 ECO scripts repeat some procedures (the slew-driver swap,
   the SPEF annotation, the swap loop); joining them changes A0's ECO inputs
   and reruns that stage.
-- CI takes 31 minutes against an aim of 20.
+- CI takes 24 minutes against an aim of 20.
 
 ## Documents
 

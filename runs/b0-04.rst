@@ -103,4 +103,48 @@ not zero or when DRT-1231 stops it a second time.
 The run
 -------
 
-RESULTS
+``make b0-gds`` at commit 954842c, on full-08's final database, router at 14
+threads. The figures below were read off the run's step logs while it ran;
+the run was cut off by the end of its session during the swap choice
+(``b0_5_choose``), after both post-route steps had ended, and its machine was
+then replaced, so its database, logs and reports are lost. It has no
+sign-off, and the 29 slew violations left after the post-route step in func
+mode were not sorted into data pins, clock-tree pins and ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it did
+     - After it (estimates on the step's own extracted wires)
+   * - func round
+     - the repair of b0-03 (1,822 cells added, 198 resized; setup at SS
+       -1.2 ps on estimates); every signal net routed again from its guides:
+       29,699 violations in the first pass, down to 7 and then 0
+     - setup func SS -41.3 ps; hold +9.8 ps at SS, +0.4 ps at FF; 72 slew
+       violations
+   * - shift round
+     - 313 slew violations found, 306 buffers inserted and 25 cells resized,
+       3 hold buffers; 605 nets routed with every other wire kept. DRT-1231
+       on ``u_walker.gen_context[3].gpa[31]$_DFFE_PP_/SE``; ``net32870``
+       lost its wires and the second attempt converged (3,365, 174, 115, 1,
+       0 violations)
+     - setup shift SS +818.5 ps; hold +11.0 ps at SS, +4.8 ps at FF; 48 slew
+       violations
+   * - post-route step, func
+     - 39 halfway buffers (``split_slow_nets``), 106 hold buffers (108
+       endpoints); 397 nets routed with every other wire kept, converged in
+       the first attempt
+     - setup func SS -47.0 ps; hold +9.6 ps at SS, +4.5 ps at FF; 29 slew
+       violations
+   * - post-route step, shift
+     - ended; its figures were not read before the cut
+     -
+
+What it showed: touched-net routing converged in both post-route steps and
+in the shift round (once with the DRT-1231 retry), so only the func round
+routes every net. The slew count fell from 72 to 29 across the steps, and
+b0-03 and the trial had 23 inputs of leaf clock buffers and 4 output ports
+among such counts; whether any data pin over 110 ps remains is what the next
+run's sign-off decides. Setup at SS before the swap choice (-47.0 ps) was within what b0-03's
+swaps closed (from -57.9 ps to +5.2 ps there).

@@ -250,3 +250,13 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations, DRC and LVS pass; 28 clock-tree and 13 data pins over 110 ps
      - 1,827 added, 273 resized, 76 moved (2.19% of A0's cells)
      - 13,060.2
+   * - b0-04
+     - eco/ of 954842c (each round routes its own nets; post-route slew step with halfway buffers); on full-08's final database
+     - B0 ECO, cut off in the swap choice by the end of its session; results lost with the machine, no sign-off
+     - -47.0 (estimate on the post-route step's wires, func SS, before swaps)
+     - not read
+     - +4.5 (estimate, FF, 10 ps uncertainty)
+     - not read
+     - 0 router violations at the end of each routing step; 29 slew violations on estimates after the func post-route step, not sorted
+     - not counted (the cell record is written at the end)
+     - not read

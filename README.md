@@ -35,8 +35,12 @@ does not pass; release 1.0 is not marked.**
   leaf clock buffers in A0's tree, which B0's scope freezes, so B0 cannot
   meet both its slew target and its scope there; that conflict stands open in
   `signoff/pending`. The other 13 are data pins, which two attempts (b0-02,
-  b0-03) did not bring under the limit, because the ECO routes every net
-  again after it has repaired them.
+  b0-03) did not bring under the limit, because the ECO routed every net
+  again after it had repaired them. The third attempt, b0-04 (commit
+  954842c), routes only the nets that its later steps change and repairs
+  slew again on the routed wires; it was cut off before its sign-off by the
+  end of its session, and its results were lost with the machine (figures
+  as far as it went in `runs/b0-04.rst`).
 - Release 1.0 needs both revisions to pass, or every miss to have had three
   attempts, and neither holds for B0.
 

@@ -97,8 +97,12 @@ KLayout, and rumur (Debian package, for `make model` only).
 | `make model` | the two Murphi models of the invalidation protocol (about five minutes, outside CI) |
 | `make image` | a layout picture; `IMAGE_STAGE` names the database, `IMAGE_CLOCK=1` draws the clock nets, `IMAGE_RESULTS` names another results folder (B0's), `IMAGE_HIGHLIGHT` a CSV of cells to mark |
 
-`.ci/run` passed in 1,446 s (24 minutes) at the last landing (commit
-2434739), against an aim of 20 minutes (1,864 s the time before). The
+`.ci/run` passed in 1,446 s (24 minutes) at commit 2434739, alone on the
+machine, against an aim of 20 minutes (1,864 s the time before). At commit
+ca4872c it passed again (7 of 7) in 1,940 s, in a clone outside the
+checkout with an empty HOME, beside a full build of A0 in its global-route
+repair; there the lock check was not applicable, since a clone outside the
+checkout has no locked limits beside it to compare. The
 function checks (bench, coverage, mutants at `-j 6`) end after about 10
 minutes, and the own checks and sign-off's early checks run beside the flow,
 so the critical path is the flow itself: synthesis (about 6 minutes),

@@ -260,3 +260,13 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations at the end of each routing step; 29 slew violations on estimates after the func post-route step, not sorted
      - not counted (the cell record is written at the end)
      - not read
+   * - full-09
+     - 52bfab2 (RTL e3534e2, flow 832e942)
+     - ``make signoff`` from an empty build folder: detailed route reached, the ECO stage running at the landing; no sign-off verdict
+     -
+     -
+     -
+     - 0 (global route)
+     - 0 router violations (passes as full-07's)
+     - 94,771 after global route (as full-07)
+     -

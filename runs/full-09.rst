@@ -1,0 +1,58 @@
+full-09: make signoff from an empty build folder
+=================================================
+
+``make signoff`` at commit 52bfab2 (RTL e3534e2, flow 832e942 for every A0
+stage) on a new machine with an empty build folder: the first time A0 and
+B0 are rebuilt from the committed files in one command.
+
+The first two tries stopped in synthesis within a minute: ``ERROR: File
+`.../1_1_yosys_canonicalize.rtlil' not found``. ``make signoff`` runs its
+two revisions at ``-j 2``, the flow's sub-make inherited the jobserver, and
+the synthesis stage, which names ``do-yosys-canonicalize do-yosys`` in that
+order, ran the two side by side: the log shows both scripts starting at
+once, and the file stood on disk a moment later. ``make gds`` alone, without
+``-j``, had never met it. The flow's sub-make now runs at ``-j1``
+(``ORFS_MAKE`` in the Makefile; commit 52bfab2), and the third try went on.
+
+Stages (8 threads, router 14), with the figures of full-07, whose stages
+full-08 kept, beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - full-09
+     - full-07
+   * - synthesis
+     - 245 s; 72,806 cells with buffers and ties
+     - 249 s; 72,806
+   * - floorplan, global placement, placement
+     - 363, 776, 182 s
+     - 340, 778, 188 s
+   * - clock tree
+     - 583 s
+     - 623 s
+   * - global route with repair
+     - 5,340 s (beside ``.ci/run`` in a clone for 32 minutes); 532 slew
+       violations, 151 resized and 780 buffers; 320 setup endpoints; hold
+       repair on 2,790 endpoints with 2,231 hold buffers; 94,771 cells
+     - 5,595 s; 532 slew violations; 2,790 endpoints, 2,231 hold buffers;
+       94,771 cells
+   * - detailed route
+     - 41 min 46 s elapsed, peak 19.1 GB; passes 27,718, 4,285, 3,092, 55,
+       6, 5, 5, 0 violations; 906,783 um of wire, 1,059,891 vias
+     - 2,706 s; passes 27,718, 4,285, 3,092, 55, 6, 5, 5, 0
+
+So the rebuild from committed files repeats the signed-off run's stages
+figure for figure up to the routed database, at the same thread counts.
+
+Where it stands
+---------------
+
+The ECO stage, final stage and GDS of A0, and after them A0's sign-off
+beside the B0 ECO, follow in the same command. At the session's landing the
+ECO stage was running; A0's sign-off (about 70 minutes) and B0 (about three
+hours, b0-04) cannot end within the session, so this run gives no sign-off
+verdict. A clean-checkout ``make signoff`` takes about 3 h 15 min to A0's
+GDS, then B0 and both sign-offs: about 7.5 hours in all, longer than a
+working session can land within.

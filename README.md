@@ -42,7 +42,11 @@ does not pass; release 1.0 is not marked.**
   end of its session, and its results were lost with the machine (figures
   as far as it went in `runs/b0-04.rst`).
 - Release 1.0 needs both revisions to pass, or every miss to have had three
-  attempts, and neither holds for B0.
+  attempts, and neither holds for B0: its third attempt at data slew (b0-04)
+  has no sign-off.
+- `make signoff` from an empty build folder (full-09, commit 52bfab2)
+  rebuilt A0 through detailed routing with full-07's figures, and has not
+  yet reached a verdict (see the open items).
 
 ## Targets and measured figures
 
@@ -158,9 +162,10 @@ whole block.
   B0's scope freezes the tree. The specification's 60 ps clock limit, read
   for every pin of the tree rather than for clock pins, would not hold for
   them in A0 either.
-- B0's data pins over 110 ps (13 in b0-03): the ECO repairs slew, then routes
-  every net again, and the new wires undo part of the repair. The next attempt
-  routes only the touched nets or repairs after routing.
+- B0's data pins over 110 ps (13 in b0-03): the ECO repaired slew, then
+  routed every net again, and the new wires undid part of the repair. The
+  third attempt (b0-04) routes only the touched nets after the func round and
+  repairs again on the routed wires; it has no sign-off yet (cut off).
 - A0's ECO routes every signal net again from its guides (full-06), and so
   does B0's func round: with A0's other wires kept, the router stopped on
   DRT-1231 (b0-01, b0-04) or ended with 875 violations that 60 passes did not
@@ -174,7 +179,14 @@ whole block.
 - The A0 and B0 ECO scripts repeat some procedures (the slew-driver swap,
   the SPEF annotation, the swap loop); joining them changes A0's ECO inputs
   and reruns that stage.
-- CI takes 24 minutes against an aim of 20.
+- CI takes 24 minutes against an aim of 20 (32 beside a full build).
+- `make signoff` from an empty build folder has not yet run to its end. Its
+  first run (full-09, commit 52bfab2) repeated full-07's stages figure for
+  figure through detailed routing, after a fix to a synthesis race under its
+  `-j 2`; the whole command takes about 7.5 hours (A0 to GDS about 3 h 15
+  min, then B0 about 3 h beside A0's sign-off, then B0's sign-off), longer
+  than a working session lands within, so its verdicts come from a build
+  folder that outlives one session.
 
 ## Documents
 

@@ -42,16 +42,24 @@ full-08 kept, beside them:
      - 41 min 46 s elapsed, peak 19.1 GB; passes 27,718, 4,285, 3,092, 55,
        6, 5, 5, 0 violations; 906,783 um of wire, 1,059,891 vias
      - 2,706 s; passes 27,718, 4,285, 3,092, 55, 6, 5, 5, 0
+   * - ECO stage: repair and routing
+     - 5 clock buffers, 45 buffers on output ports; slew repair 249 buffers
+       in 227 nets and 33 resized; setup 4 buffers and 97 resized; 607 hold
+       buffers (910 added); every signal net routed again: passes 28,417,
+       4,215, 3,052, 71, 2, 2, 0 violations
+     - 5 clock buffers, 45 port buffers, 910 added; passes 28,417, 4,215,
+       3,052, 71, 2, 2, 0
 
 So the rebuild from committed files repeats the signed-off run's stages
-figure for figure up to the routed database, at the same thread counts.
+figure for figure through the ECO stage's routing, at the same thread
+counts.
 
 Where it stands
 ---------------
 
 The ECO stage, final stage and GDS of A0, and after them A0's sign-off
 beside the B0 ECO, follow in the same command. At the session's landing the
-ECO stage was running; A0's sign-off (about 70 minutes) and B0 (about three
+ECO stage was choosing its threshold-flavour swaps; A0's sign-off (about 70 minutes) and B0 (about three
 hours, b0-04) cannot end within the session, so this run gives no sign-off
 verdict. A clean-checkout ``make signoff`` takes about 3 h 15 min to A0's
 GDS, then B0 and both sign-offs: about 7.5 hours in all, longer than a

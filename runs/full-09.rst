@@ -50,6 +50,13 @@ full-08 kept, beside them:
      - 5 clock buffers, 45 port buffers, 910 added; passes 28,417, 4,215,
        3,052, 71, 2, 2, 0
 
+   * - ECO stage: swaps, final stage, GDS
+     - setup at SS -47.8 ps after rerouting, +5.1 ps after the swaps, 43
+       cells swapped; cell record 910 added, 166 resized, 3 removed; ECO
+       stage 3,172 s, final 174 s, GDS 18 s
+     - -47.8 and +5.1 ps, 43 swapped; 910 added, 166 resized, 3 removed;
+       ECO stage 3,569 s
+
 So the rebuild from committed files repeats the signed-off run's stages
 figure for figure through the ECO stage's routing, at the same thread
 counts.
@@ -57,10 +64,12 @@ counts.
 Where it stands
 ---------------
 
-The ECO stage, final stage and GDS of A0, and after them A0's sign-off
-beside the B0 ECO, follow in the same command. At the session's landing the
-ECO stage was choosing its threshold-flavour swaps; A0's sign-off (about 70 minutes) and B0 (about three
-hours, b0-04) cannot end within the session, so this run gives no sign-off
-verdict. A clean-checkout ``make signoff`` takes about 3 h 15 min to A0's
-GDS, then B0 and both sign-offs: about 7.5 hours in all, longer than a
-working session can land within.
+A0's GDS stood at 18:00, 4 h 20 min after the command started (3 h 15 min of
+it in global route, detailed route and the ECO stage). A0's sign-off then
+started beside the B0 ECO. B0 takes about three hours (b0-04) and is one
+stage, which a stop reruns whole, so it could not end within the session:
+its round was stopped after 40 s to leave the cores to A0's sign-off, and
+``make signoff`` therefore fails on ``b0-signoff`` in this run. A
+clean-checkout ``make signoff`` takes about 4 h 20 min to A0's GDS, then B0
+(about 3 h) beside A0's sign-off, then B0's sign-off: about 8.5 hours in
+all, longer than a working session lands within.

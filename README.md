@@ -45,8 +45,8 @@ does not pass; release 1.0 is not marked.**
   attempts, and neither holds for B0: its third attempt at data slew (b0-04)
   has no sign-off.
 - `make signoff` from an empty build folder (full-09, commit 52bfab2)
-  rebuilt A0 through detailed routing with full-07's figures, and has not
-  yet reached a verdict (see the open items).
+  rebuilt A0 to GDS with full-07's figures; its verdicts are in
+  `runs/full-09.rst` (see the open items).
 
 ## Targets and measured figures
 
@@ -181,12 +181,13 @@ whole block.
   and reruns that stage.
 - CI takes 24 minutes against an aim of 20 (32 beside a full build).
 - `make signoff` from an empty build folder has not yet run to its end. Its
-  first run (full-09, commit 52bfab2) repeated full-07's stages figure for
-  figure through detailed routing, after a fix to a synthesis race under its
-  `-j 2`; the whole command takes about 7.5 hours (A0 to GDS about 3 h 15
-  min, then B0 about 3 h beside A0's sign-off, then B0's sign-off), longer
-  than a working session lands within, so its verdicts come from a build
-  folder that outlives one session.
+  first run (full-09, commit 52bfab2) rebuilt A0 to GDS with full-07's
+  figures at every stage (cell record 910 added, 166 resized, 3 removed),
+  after a fix to a synthesis race under its `-j 2`; B0 was stopped there.
+  The whole command takes about 8.5 hours (A0 to GDS 4 h 20 min, then B0
+  about 3 h beside A0's sign-off, then B0's sign-off), longer than a working
+  session lands within, so its verdicts come from a build folder that
+  outlives one session.
 
 ## Documents
 

@@ -69,7 +69,19 @@ it in global route, detailed route and the ECO stage). A0's sign-off then
 started beside the B0 ECO. B0 takes about three hours (b0-04) and is one
 stage, which a stop reruns whole, so it could not end within the session:
 its round was stopped after 40 s to leave the cores to A0's sign-off, and
-``make signoff`` therefore fails on ``b0-signoff`` in this run. A
+``make signoff`` therefore fails on ``b0-signoff`` in this run.
+
+A0's sign-off in the same command (``signoff run signoff/douro_iommu.toml
+-j 7``): **SIGNOFF PASS douro_iommu: 29 passed** (not applicable: frozen,
+antenna, rebuilt, levels, faults), about 3,000 s, ``record`` 22 of 22 against
+``runs/signoff.csv``. Setup func SS / TT / FF +5.7 / +100.3 / +147.8 ps,
+shift +446.1 / +605.3 / +695.0 ps; hold +16.3 / +13.2 / +7.7 ps in both
+modes: full-08's figures. Own scripts: scan shift PASS (16 chains), xprop
+PASS, reset use PASS (169 flop inputs), ``checks/timing_targets.sh`` FAIL as
+before (skew 85.8 ps against 80, insertion 473.0 against 350, hold buffers
+6.7% against 6, utilization 61.0% against 60; port windows 14.9 / 13.7 /
+9.8 ps and SLVT 5.0% pass), which ``signoff/pending`` lists. So ``make
+a0-signoff`` from an empty build folder gives SIGNOFF PASS for A0. A
 clean-checkout ``make signoff`` takes about 4 h 20 min to A0's GDS, then B0
 (about 3 h) beside A0's sign-off, then B0's sign-off: about 8.5 hours in
 all, longer than a working session lands within.

@@ -262,11 +262,11 @@ tie cells; area is the standard-cell area after placement.
      - not read
    * - full-09
      - 52bfab2 (RTL e3534e2, flow 832e942)
-     - ``make signoff`` from an empty build folder: detailed route reached, the ECO stage running at the landing; no sign-off verdict
-     -
-     -
-     -
+     - ``make signoff`` from an empty build folder: A0 to GDS and SIGNOFF PASS (29 checks); B0 stopped
+     - +5.7 (sign-off, func SS)
+     - 0.0
+     - +7.7 (sign-off, FF)
      - 0 (global route)
      - 0 router violations (passes as full-07's)
-     - 94,771 after global route (as full-07)
-     -
+     - 94,771 after global route; ECO 910 added, 166 resized, 3 removed (as full-07)
+     - 12,848.5 is full-08's; not read here

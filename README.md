@@ -45,8 +45,9 @@ does not pass; release 1.0 is not marked.**
   attempts, and neither holds for B0: its third attempt at data slew (b0-04)
   has no sign-off.
 - `make signoff` from an empty build folder (full-09, commit 52bfab2)
-  rebuilt A0 to GDS with full-07's figures; its verdicts are in
-  `runs/full-09.rst` (see the open items).
+  rebuilt A0 to GDS with full-07's figures and gave **SIGNOFF PASS** for A0
+  (29 checks, full-08's slack figures); B0 was stopped there
+  (`runs/full-09.rst`).
 
 ## Targets and measured figures
 

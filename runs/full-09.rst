@@ -85,3 +85,9 @@ a0-signoff`` from an empty build folder gives SIGNOFF PASS for A0. A
 clean-checkout ``make signoff`` takes about 4 h 20 min to A0's GDS, then B0
 (about 3 h) beside A0's sign-off, then B0's sign-off: about 8.5 hours in
 all, longer than a working session lands within.
+
+.. image:: full-09/routed_clock.png
+
+The routed block of full-09 (``6_final.odb``), with each clock net drawn as
+straight lines from its driver to its loads (``make image IMAGE_STAGE=6_final
+IMAGE_CLOCK=1``).

@@ -4,9 +4,10 @@
 # row, one from each step of the ECO (wire48619 of the func round, wire50060 of the shift round,
 # wire50296 and wire50495 of the post-route steps): each step wanted a buffer 11 to 16 um further
 # along the net, found no room there, and the legalizer put it beside the one before, so the next
-# step met the same long wire and added another. Every cell on the path was already of the fastest
-# flavour, so no swap could help. The shift round and the shift post-route step time shift mode
-# only and do not see what their buffers cost in func mode.
+# step met the same long wire and added another. Every gate and buffer on the path was already SLVT,
+# and the launching flop's other flavours are don't-use (SDF*), so no swap could help. The shift
+# round and the shift post-route step time shift mode only and do not see what their buffers cost
+# in func mode.
 #
 # This step comes after both post-route steps, in func mode, on the routed database and its
 # extracted wires. It takes the ECO's own stacked buffers off the paths that miss setup, repairs

@@ -108,14 +108,16 @@ KLayout, and rumur (Debian package, for `make model` only).
 | `make model` | the two Murphi models of the invalidation protocol (about five minutes, outside CI) |
 | `make image` | a layout picture; `IMAGE_STAGE` names the database, `IMAGE_CLOCK=1` draws the clock nets, `IMAGE_RESULTS` names another results folder (B0's), `IMAGE_HIGHLIGHT` a CSV of cells to mark |
 
-`.ci/run` passed in 1,788 s (30 minutes) on the CI machine at commit
-eb0ae97, against an aim of 20 minutes; it passed in 1,446 s at commit
-2434739, alone on a machine. The function checks (bench, coverage, mutants
+`.ci/run` passed in 810 s (13.5 minutes) on the CI machine at commit
+1bbcefa, within the aim of 20 minutes; the same script took 1,788 s there
+at commit eb0ae97 and 1,446 s at commit 2434739, so the CI machine's speed
+varies by about a factor of two from one landing to the next. The function checks (bench, coverage, mutants
 at `-j 6`) end after about 10 minutes, and the own checks and sign-off's
 early checks run beside the flow, so the critical path is the flow itself:
 synthesis, floorplan with its IR estimate, and global placement (245, 363
 and 776 s on full-09's machine; 133, 214 and 383 s on full-10's).
-Shortening that without dropping a check is still open.
+On a machine as slow as eb0ae97's it misses the aim again; nothing was
+shortened since.
 
 `make signoff` runs A0's and B0's sign-off side by side (seven jobs each);
 A0's starts as soon as A0's GDS stands. Two sign-off runs and the router
@@ -201,11 +203,9 @@ whole block.
   SDC and SPEF reads, the kept clock nets) and the opening of
   `eco/b0_choose.tcl` and `eco/b0_swap.tcl`; moving that into
   `eco/b0_procs.tcl` reruns the whole B0 stage (91 minutes), which did not
-  fit after b0-06. Its header comment also says every cell on the failing
-  path was of the fastest flavour, where the launching flop was not (its
-  flavours are don't-use); `runs/b0-05.rst` has it right.
-- CI takes 30 minutes on its machine (1,788 s at eb0ae97) against an aim
-  of 20.
+  fit after b0-06.
+- CI time depends on the CI machine: 810 s at 1bbcefa, within the aim of
+  20 minutes, but 1,788 s at eb0ae97 with the same flow stages.
 - `make signoff` at the release commit has not been run from an empty
   build folder as one command: its A0 part is full-10's (commit eb0ae97,
   same A0 inputs), and its B0 part is b0-06's `make b0-gds` on that A0

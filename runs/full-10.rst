@@ -107,3 +107,18 @@ command fits a session; on full-09's it took about 8.5 hours.
 The routed A0 block of full-10 (``6_final.odb``), with each clock net drawn
 as straight lines from its driver to its loads (``make image
 IMAGE_STAGE=6_final IMAGE_CLOCK=1``).
+
+Slew inside A0's tree
+---------------------
+
+Read after the run (``scripts/clock_net_slew.tcl`` on full-10's
+``6_final.odb`` with A0's sign-off wires, ``parasitics/SS.spef``, and A0's
+SDC; 3,917 clock nets): 16 clock nets have a load over 60 ps and 4 over 110
+ps, and every one of those loads is the input of a clock buffer, not a
+register clock pin. The four over 110 ps are sixth-level nets of the
+register tree, each driven by a BUFx16f (SLVT) across 83 to 118 um of
+bounding box to 4 to 14 leaf buffers: ``clknet_6_56`` 140.1 ps, ``6_61``
+122.0, ``6_25`` 114.7, ``6_60`` 110.9 ps. A0's data limit (150 ps) and
+sign-off's clock-pin check (register clock pins at TT, 53.1 ps) pass; B0's
+110 ps does not, and B0's scope freezes these nets. ``full-10/clock_net_slew.csv``
+holds the 16 rows over 60 ps, sorted by slew (the script's output, cut).

@@ -300,3 +300,13 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations, DRC and LVS pass; 2 data pins over 110 ps (120.9 ps), 22 to 24 clock-tree leaf inputs
      - 2,394 added, 295 resized, 86 moved (2.81% of A0's cells)
      - 13,126.5
+   * - full-11
+     - 9577f2c (release inputs; one comment in eco/b0_setup.tcl)
+     - ``make signoff`` from a clean checkout, one command, 4 h 5 min: A0 SIGNOFF PASS (28 checks, ``lock`` not applicable in the clone); B0 SIGNOFF OPEN (electrical alone); own scripts as full-10 and b0-06; views of both revisions rebuilt
+     - +5.7 (A0 sign-off, func SS); +1.2 (B0)
+     - 0.0
+     - +7.7 (A0 sign-off, FF); +5.0 (B0, 10 ps uncertainty)
+     - 0
+     - 0 router violations, DRC and LVS pass (both); B0: 2 data pins over 110 ps (120.9 ps), 21 to 24 clock-tree leaf inputs
+     - as full-10 (A0) and b0-06 (B0): 2,394 added, 295 resized, 86 moved (2.81%)
+     - 12,848.5 (A0), 13,126.5 (B0)

@@ -20,12 +20,14 @@ every target but data slew: its `electrical` check stays open on two data
 pins and on the frozen clock tree's leaf-buffer inputs (`signoff/pending`),
 so B0 is not signed off and ships with that miss listed.**
 
-- `make signoff` from an empty build folder ran to its end for the first
-  time in run full-10 (commit eb0ae97, RTL e3534e2), in 3 h 56 min: A0 to
-  GDS in 2 h 1 min with full-07's figures at every stage, then A0's
-  sign-off and B0's ECO side by side, then B0's sign-off. It exits with
-  status 2, because B0 (b0-05) failed and A0's own target script misses
-  four targets.
+- `make signoff` from a clean checkout (run full-11: a fresh clone at
+  commit 9577f2c, whose stage inputs are the release's but for one comment,
+  with an empty build folder) ran as one command in 4 h 5 min: A0 to GDS in
+  2 h 1 min, **SIGNOFF PASS** for A0 (28 checks; `lock` not applicable in
+  a clone outside the work area), and for B0 **SIGNOFF OPEN** with
+  `electrical` open alone (28 checks pass). Every figure of both revisions
+  equals full-10's (A0) and b0-06's (B0). It exits with status 2, because
+  B0 is not signed off and A0's own target script misses four targets.
 - A0 (full-10): **SIGNOFF PASS** for `signoff/douro_iommu.toml` (29 checks),
   and `signoff run signoff/douro_iommu.toml --release` on the same database
   passed too. The project's own target script still misses skew, insertion
@@ -60,7 +62,9 @@ so B0 is not signed off and ships with that miss listed.**
 A0 figures are from full-10's sign-off (commit eb0ae97, flow 832e942;
 full-07, full-08 and full-09 gave the same) and the own checks on its
 database. B0 figures are from b0-06's sign-off (`eco/` of ade5d23, on full-10's A0,
-sign-off at commit 200b14a) and the own scripts on its database.
+sign-off at commit 200b14a) and the own scripts on its database. Run full-11
+(`make signoff` from a clean checkout at 9577f2c) gave every figure of this
+table again, for both revisions.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
@@ -206,13 +210,15 @@ whole block.
   fit after b0-06.
 - CI time depends on the CI machine: 810 s at 1bbcefa, within the aim of
   20 minutes, but 1,788 s at eb0ae97 with the same flow stages.
-- `make signoff` at the release commit has not been run from an empty
-  build folder as one command: its A0 part is full-10's (commit eb0ae97,
-  same A0 inputs), and its B0 part is b0-06's `make b0-gds` on that A0
-  database with the setup step of ade5d23.
-- `make signoff` from an empty build folder took 3 h 56 min in full-10 on
-  this machine, and about 8.5 hours on full-09's slower one, where it could
-  not end within a working session.
+- `make signoff` from a clean checkout took 4 h 5 min in full-11 (3 h 56
+  min in full-10) on this machine, and about 8.5 hours on full-09's slower
+  one, where it could not end within a working session.
+- 48 net names of A0's netlist, DEF and SPEF carry the path of the checkout
+  that synthesised them (Yosys names the results of a function in
+  `rtl/walker.v` after the file's path, `u_walker.entry_address$func$...`),
+  so the hand-off netlist names the build machine's folders. Cells, places
+  and wires do not depend on it (full-11 against full-10). Changing it
+  changes A0's synthesis and every later stage, so it is left.
 
 ## Documents
 

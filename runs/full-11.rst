@@ -67,22 +67,25 @@ Sameness with the earlier runs
   the checkout's path to ``rtl/walker.v`` + ``:292$9334.$result[N]``); cells,
   places and wires are the same. The picture of the routed block with its
   clock nets (``make image IMAGE_STAGE=6_final IMAGE_CLOCK=1``) is byte for
-  byte ``full-10/routed_clock.png``, so no new one is kept.
-- A0's sign-off figures equal ``runs/signoff.csv`` (full-10's), and
-  ``record`` passed 22 of 22.
+  byte ``full-10/routed_clock.png``; it is kept as
+  ``full-11/routed_clock.png``.
+- A0's sign-off figures equal full-10's rows in ``runs/signoff.csv`` (cell
+  area to its recorded rounding), and ``record`` passed 22 of 22; the per-mode
+  and per-corner slacks below equal full-10's record.
 - B0: every ``B0:`` line of the seven ECO steps' logs (``b0_1_func`` to
   ``b0_7_swap``, 518 lines) equals b0-06's, and B0's sign-off figures equal
-  b0-06's rows in ``runs/signoff.csv`` (``record`` 23 of 23).
+  b0-06's 21 rows in ``runs/signoff.csv`` to 0.1% (``record`` 23 of 23); the
+  per-mode and per-corner slacks below equal b0-06's record.
 
 A0 sign-off
 -----------
 
 **SIGNOFF PASS douro_iommu: 28 passed; not applicable: lock, frozen,
 antenna, rebuilt, levels, faults.** ``lock`` is not applicable in this
-clone: "there is no ../shared/lock, so nothing was compared". The clone
-stands outside the work area where the locked limits are kept; in the work
-area (full-10) ``lock`` passed, and the limits file the clone read is the
-committed copy of the lock.
+clone: the check found no folder of locked limits beside the checkout, so
+it compared nothing. The clone stands outside the work area where the
+locked limits are kept; in the work area (full-10) ``lock`` passed, and the
+limits file the clone read is the committed copy of the lock.
 
 Setup func SS / TT / FF +5.7 / +100.3 / +147.8 ps, shift +446.1 / +605.3 /
 +695.0 ps; hold +16.3 / +13.2 / +7.7 ps at SS / TT / FF in both modes; IR
@@ -163,8 +166,23 @@ longer, with no other difference in length: they hold the net names as
 properties, and the 48 path-bearing names occur 768 times, 18 bytes longer
 each (the clone's path against the work area's).
 
+Landing test
+------------
+
+``bash .ci/run`` in another fresh clone, at commit 89d2ac8, with an empty
+HOME, 07:37 to 07:52: 7 passed, 0 failed (the B0 configuration's
+validation, the flow through global placement with its checks, sign-off's
+early checks, the four-state simulation, reset use, the own checks' bad
+inputs, and sign-off's lock, design, bench, coverage and mutants, with
+``lock`` not applicable in the clone as above).
+
 Excerpt
 -------
 
 ``full-11/console.txt``: the checks' verdict lines of both sign-offs and the
 own scripts' result lines, cut from the command's console output.
+
+.. image:: full-11/routed_clock.png
+
+The routed A0 block of full-11 with each clock net drawn from its driver to
+its loads (``make image IMAGE_STAGE=6_final IMAGE_CLOCK=1`` in the clone).

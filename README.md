@@ -25,7 +25,8 @@ so B0 is not signed off and ships with that miss listed.**
   with an empty build folder) ran as one command in 4 h 5 min: A0 to GDS in
   2 h 1 min, **SIGNOFF PASS** for A0 (28 checks; `lock` not applicable in
   a clone outside the work area), and for B0 **SIGNOFF OPEN** with
-  `electrical` open alone (28 checks pass). Every figure of both revisions
+  `electrical` open alone (28 checks pass). Every figure recorded in
+  `runs/signoff.csv`, and every setup and hold slack per mode and corner,
   equals full-10's (A0) and b0-06's (B0). It exits with status 2, because
   B0 is not signed off and A0's own target script misses four targets.
 - A0 (full-10): **SIGNOFF PASS** for `signoff/douro_iommu.toml` (29 checks),

@@ -96,6 +96,7 @@ proc place_changes {} {
   foreach name [dict keys $added] {
     dict set wanted $name [[$::block findInst $name] getLocation]
   }
+  clear_of_macros [dict keys $added]
   if {[legalize $added]} {
     error "B0: the new cells could not be legalized"
   }
@@ -122,6 +123,85 @@ proc place_changes {} {
     dict set ::settled $name [[[$::block findInst $name] getMaster] getName]
   }
   return [expr {[dict size $added] + [dict size $resized]}]
+}
+
+# CELLS WANTED OVER A MACRO
+# Repair places a buffer along the net's Steiner tree and takes no account of the SRAMs, so in b0-06
+# 173 of the 178 new cells placed more than 5 um from where repair put them had been put over a
+# macro. The legalizer then takes such a cell to the nearest free site, which can lie behind the
+# driver: wire50497 was put over u_prq.u_ram_low 17 um past its driver and placed 4 um before it,
+# so its load stayed 95 um away and read 120.9 ps at SS. Before legalization, each new cell that
+# lies over a macro or its row halo is therefore moved along the line towards the centre of its
+# loads to where that line leaves the macro, and the legalizer starts from there. A cell whose
+# loads lie over the same macro (an SRAM pin) is left where it is.
+proc clear_of_macros {names} {
+  set halo [expr {round(2.5 * $::dbu)}]
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set moved 0
+  foreach name $names {
+    set inst [$::block findInst $name]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {[$box xMin] + $width / 2.0}]
+    set y [expr {[$box yMin] + $height / 2.0}]
+
+    # Centre of the cell's loads
+    set sx 0.0
+    set sy 0.0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [$load getAvgXY] found lx ly
+        if {!$found} continue
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+        incr loads
+      }
+    }
+    if {$loads == 0} continue
+    set cx [expr {$sx / $loads}]
+    set cy [expr {$sy / $loads}]
+
+    # Step out of each macro on the line to the loads, through abutting macros too
+    set start [list $x $y]
+    for {set step 0} {$step < 4} {incr step} {
+      set inside ""
+      foreach b $boxes {
+        lassign $b x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set inside $b }
+      }
+      if {$inside eq ""} break
+      lassign $inside x0 y0 x1 y1
+      set dx [expr {$cx - $x}]
+      set dy [expr {$cy - $y}]
+      set exit 2.0
+      if {$dx > 0} { set exit [expr {min($exit, ($x1 - $x) / $dx)}] }
+      if {$dx < 0} { set exit [expr {min($exit, ($x0 - $x) / $dx)}] }
+      if {$dy > 0} { set exit [expr {min($exit, ($y1 - $y) / $dy)}] }
+      if {$dy < 0} { set exit [expr {min($exit, ($y0 - $y) / $dy)}] }
+      if {$exit >= 1.0} break
+      set length [expr {hypot($dx, $dy)}]
+      set past [expr {min(1.0, $exit + 0.5 * $::dbu / $length)}]
+      set x [expr {$x + $past * $dx}]
+      set y [expr {$y + $past * $dy}]
+    }
+    if {[list $x $y] eq $start} continue
+    $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
+    puts [format "B0: %s moved clear of a macro towards its loads, from (%.1f, %.1f) to (%.1f, %.1f)" \
+      $name [expr {[lindex $start 0] / $::dbu}] [expr {[lindex $start 1] / $::dbu}] \
+      [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+    incr moved
+  }
+  return $moved
 }
 
 # HOLD

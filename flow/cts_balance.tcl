@@ -117,3 +117,105 @@ proc local_leaf_drivers {cell distance spread} {
   }
   puts "CTS local drivers: $inserted buffers"
 }
+
+# LONG CLOCK NETS
+# The inputs of the tree's own buffers are data pins to sign-off, so B0's 110 ps data slew reaches
+# into the tree, which B0 may not change. In full-10 four sixth-level nets, each a BUFx16f driving leaf
+# buffers across 83 to 118 um, read 110.9 to 140.1 ps at their loads at SS, and their leaves were among
+# the latest sinks. A clock net whose worst load slew on the placement estimate exceeds LIMIT ps gets a
+# second driver of the same master on the same input net: the loads are cut at the median along the
+# net's longer side, the new driver takes the half further from the old one, and each driver stands
+# at the centre of its half. Rounds repeat, so that an input net that the new drivers load too much is
+# split in its turn. On the tree of this flow at the tree stage, splitting the three nets over 85 ps
+# took the sinks' spread from 61.8 to 44.7 ps and the latest sink from 443.8 to 426.7 ps
+# (scripts/clock_split_estimate.tcl).
+proc worst_clock_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} { error "split_long_clock_nets: no slew at [get_full_name $pin]" }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc split_long_clock_nets {limit rounds} {
+  set block [ord::get_db_block]
+  set index 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    # Slews on the changed nets are found only by a timing update.
+    sta::worst_slack_cmd max
+    set over {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set slew [worst_clock_load_slew $net]
+      if {$slew <= $limit} continue
+      if {[llength [$net getITerms]] < 3} {
+        puts [format "CTS split: %s has one load at %.1f ps and is left as it is" [$net getName] $slew]
+        continue
+      }
+      lappend over [list $net $slew]
+    }
+    foreach entry $over {
+      lassign $entry net slew
+      set inst [[$net getFirstOutput] getInst]
+      lassign [$inst getLocation] dx dy
+      set loads {}
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+      }
+      set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $loads]
+      set half [expr {[llength $sorted] / 2}]
+      set low [lrange $sorted 0 [expr {$half - 1}]]
+      set high [lrange $sorted $half end]
+      set position [expr {$axis == 1 ? $dx : $dy}]
+      if {abs([lindex $low 0 $axis] - $position) > abs([lindex $high end $axis] - $position)} {
+        set far $low
+        set near $high
+      } else {
+        set far $high
+        set near $low
+      }
+
+      set clone [odb::dbInst_create $block [$inst getMaster] "clksplit_$index"]
+      set clone_net [odb::dbNet_create $block "clksplit_net_$index"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect [[$inst findITerm A] getNet]
+      [$clone findITerm Y] connect $clone_net
+      foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      foreach {cell half_loads} [list $clone $far $inst $near] {
+        set sx 0
+        set sy 0
+        foreach load $half_loads {
+          incr sx [lindex $load 1]
+          incr sy [lindex $load 2]
+        }
+        $cell setLocation [expr {$sx / [llength $half_loads]}] [expr {$sy / [llength $half_loads]}]
+        $cell setPlacementStatus PLACED
+      }
+      puts [format "CTS split round %d: %s at %.1f ps, %d of its %d loads to clksplit_%d" \
+        $round [$net getName] $slew [llength $far] [llength $loads] $index]
+      incr index
+    }
+    puts "CTS split round $round: [llength $over] clock nets over $limit ps"
+    if {[llength $over] == 0} break
+    detailed_placement
+  }
+  estimate_parasitics -placement
+}

@@ -9,88 +9,71 @@ invalidations to devices and write-ordering waits. It is one flat ASAP7 block
 at 1.0 GHz with 11 SRAM macros. Two revisions are kept: A0 on the base targets,
 and B0, an ECO on A0's routed database for tighter hold and data slew.
 
-<img src="runs/full-10/routed_clock.png" width="560" alt="Routed block of run full-10 with its clock nets drawn from driver to loads">
+<img src="runs/full-12/routed_clock.png" width="560" alt="Routed block of run full-12 with its clock nets drawn from driver to loads">
 
-The picture is the routed A0 block of run full-10, with each clock net drawn
+The picture is the routed A0 block of run full-12, with each clock net drawn
 as straight lines from its driver to its loads.
 
-**Version 1.0, from commit 7a36180 (A0: flow 832e942, RTL e3534e2; B0:
-`eco/` of ade5d23). A0 is signed off and passes the release bars. B0 meets
-every target but data slew: its `electrical` check stays open on two data
-pins and on the frozen clock tree's leaf-buffer inputs (`signoff/pending`),
-so B0 is not signed off and ships with that miss listed.**
+**Version 1.0 was marked from commit 7a36180 (A0: flow 832e942; B0: `eco/`
+of ade5d23), with A0 signed off and B0 open on data slew. Since then run
+full-12 (commit 7058569) changed A0's clock tree and B0's placement of new
+cells; its figures below are the current state. No release has been marked
+from it yet.**
 
-- `make signoff` from a clean checkout (run full-11: a fresh clone at
-  commit 9577f2c, whose stage inputs are the release's but for one comment,
-  with an empty build folder) ran as one command in 4 h 5 min: A0 to GDS in
-  2 h 1 min, **SIGNOFF PASS** for A0 (28 checks; `lock` not applicable in
-  a clone outside the work area), and for B0 **SIGNOFF OPEN** with
-  `electrical` open alone (28 checks pass). Every figure recorded in
-  `runs/signoff.csv`, and every setup and hold slack per mode and corner,
-  equals full-10's (A0) and b0-06's (B0). It exits with status 2, because
-  B0 is not signed off and A0's own target script misses four targets.
-- A0 (full-10): **SIGNOFF PASS** for `signoff/douro_iommu.toml` (29 checks),
-  and `signoff run signoff/douro_iommu.toml --release` on the same database
-  passed too. The project's own target script still misses skew, insertion
-  delay, the hold-buffer share and utilization (see the table and
-  `signoff/pending`).
-- B0, latest (b0-06, `eco/` of ade5d23 by `make b0-gds` on full-10's A0):
-  setup met (+1.2 ps at SS in func mode), hold met (+5.0 ps at FF, 10 ps
-  uncertainty), equivalence, RTL, the frozen scope, DRC, LVS, routing and IR
-  pass. `signoff run signoff/douro_iommu_b0.toml --record` ended SIGNOFF FAIL
-  only on a pending row for b0-05's setup miss that no longer applied (the
-  row is removed), with `electrical` open. The ECO touched 2,689 of A0's
-  95,689 cells (2.81%: 2,394 added, 295 resized, 86 moved, none removed;
-  largest move 3.348 um). Data slew, four attempts (b0-02, b0-03, b0-05,
-  b0-06): 2 data pins over 110 ps (up to 120.9 ps at SS), against 13 in
-  b0-03. The other pins over the limit are inputs of leaf clock buffers in
-  A0's tree, which B0's scope freezes, so B0 cannot meet its slew target and
-  its scope there; that conflict stands open in `signoff/pending`.
-- b0-05 (`eco/` of eb0ae97, inside full-10's `make signoff`) missed setup by
-  14.7 ps on two output ports, where four of the ECO's steps stacked wire
-  buffers on one long net, each wanted over an SRAM and legalized beside the
-  one before; b0-06's setup step takes such stacked buffers out
-  (`runs/b0-05.rst`, `runs/b0-06.rst`).
-- Release 1.0 is marked on the second ground the project set for it: not
-  both revisions pass, but every remaining miss has had at least three
-  different attempts and stands listed (B0's data slew: b0-02, b0-03,
-  b0-05/b0-06; A0's own targets: `signoff/pending`), and `signoff run
+- A0, full-12 (`make signoff` at commit 7058569 with an empty build folder):
+  **SIGNOFF PASS** for `signoff/douro_iommu.toml` (29 checks). The tree
+  stage now splits every clock net whose load slew exceeds 85 ps on the
+  placement estimate between two drivers (`flow/cts_balance.tcl`), so that
+  no input of the tree's own buffers reads over 110 ps (91.8 ps at most,
+  against 140.1 ps in full-10), which B0's scope freezes. With it
+  the own skew target (63.0 ps) and hold-buffer share (5.9%) pass; insertion
+  delay (429.8 ps) and utilization (60.5%) still miss (`signoff/pending`).
+- B0 in full-12 (run b0-07, `eco/` of 5cc1485 on full-12's A0): new cells
+  that repair puts over an SRAM are moved clear of it before legalization.
+  Its result is recorded in `runs/b0-07.rst` once its sign-off has run; until
+  then B0's figures in the table are b0-06's, on full-10's A0 (setup +1.2 ps
+  at SS, hold +5.0 ps at FF, `electrical` open on 2 data pins up to 120.9 ps
+  and on 22 to 24 inputs of the tree's leaf buffers up to 137.9 ps).
+- Release 1.0 (commit 7a36180) was marked on the second ground the project
+  set for it: not both revisions passed, but every remaining miss had had at
+  least three different attempts and stood listed, and `signoff run
   --release` was run on both configurations: A0 PASS (full-10), B0 FAIL on
-  `electrical` alone (b0-06).
+  `electrical` alone (b0-06). Its records are `runs/full-10.rst`,
+  `runs/b0-06.rst` and `runs/full-11.rst`.
 
 ## Targets and measured figures
 
-A0 figures are from full-10's sign-off (commit eb0ae97, flow 832e942;
-full-07, full-08 and full-09 gave the same) and the own checks on its
-database. B0 figures are from b0-06's sign-off (`eco/` of ade5d23, on full-10's A0,
-sign-off at commit 200b14a) and the own scripts on its database. Run full-11
-(`make signoff` from a clean checkout at 9577f2c) gave every figure of this
-table again, for both revisions.
+A0 figures are from full-12's sign-off (commit 7058569) and the own checks
+on its database; full-07 to full-11 (flow 832e942) gave the figures that
+`runs/full-12.rst` compares them with. B0 figures are from b0-06's sign-off (`eco/` of ade5d23, on full-10's A0,
+sign-off at commit 200b14a) and the own scripts on its database; run full-11
+(`make signoff` from a clean checkout at 9577f2c) gave every one of them
+again.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
-| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | bench `test=workload`, full-10 and b0-06 sign-off |
-| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | bench `test=workload`, full-10 and b0-06 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 94,771 standard cells before the ECO, 910 added and 3 removed by it | 2,394 added by the B0 ECO (98,072 placed cells) | full-10, b0-06 |
-| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged (frozen check) | full-10, b0-06 sign-off |
-| Utilization | sized at 52% (own target 60%) | 61.0% routed | 61.6% | full-10, b0-06, own check |
-| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.7 ps, TT +100.3, FF +147.8; shift SS +446.1, TT +605.3, FF +695.0 | met: func SS +1.2 ps, TT +96.2, FF +143.7; shift SS +430.3, TT +595.8, FF +689.3 (b0-05: func SS -14.7 ps) | full-10, b0-06 sign-off |
-| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +16.3 / +13.2 / +7.7 ps, both modes | met: +9.6 / +7.8 / +5.0 ps, both modes (A0's database with 10 ps: +11.3 at SS, +2.7 at FF) | full-10, b0-06 sign-off |
-| Data slew | 150 ps / 110 ps | met at every corner | **missed**: 2 data pins, `place26347/A` 120.9 ps and `place26331/A` 120.6 ps at SS; 22 to 24 leaf clock-buffer inputs up to 137.9 ps (frozen tree) | full-10, b0-06 sign-off |
-| Clock-pin slew | 60 ps at TT | met (53.1 ps) | met (52.0 ps), frozen tree | full-10, b0-06 sign-off |
-| Clock skew | 80 ps | 85.8 ps | 93.0 ps, frozen tree | full-10, b0-06, own check with sign-off SS parasitics |
-| Insertion delay | 350 ps | 473.0 ps | 473.4 ps, frozen tree | full-10, b0-06, own check |
-| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 14.9, axi_ 13.7, cfg_ 9.8 ps; sign-off passes | own rp_ 17.0, axi_ 14.1, cfg_ 10.4 ps; sign-off passes | full-10, b0-06 |
-| Hold buffers | 6% / 8% of cell area | 6.7% (missed) | 6.8% (met) | full-10, b0-06, own checks |
-| SLVT share | at most 32% of cells | 5.0% | 5.2% | full-10, b0-06, own check |
-| Static IR drop | 2% per rail | VDD 1.75%, VSS 1.36% | VDD 1.77%, VSS 1.36% | full-10, b0-06 sign-off |
-| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | 0; DRC pass; LVS pass | full-10, b0-06 sign-off |
+| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | bench `test=workload`, A0 full-12, B0 b0-06 sign-off |
+| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | bench `test=workload`, A0 full-12, B0 b0-06 sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 93,431 placed cells, 801 of them added by A0's ECO stage | 2,394 added by the B0 ECO (98,072 placed cells) | A0 full-12, B0 b0-06 |
+| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged (frozen check) | A0 full-12, B0 b0-06 sign-off |
+| Utilization | sized at 52% (own target 60%) | 60.5% routed (missed) | 61.6% | A0 full-12, B0 b0-06, own check |
+| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.6 ps, TT +106.5, FF +154.0; shift SS +450.3, TT +606.9, FF +694.8 | met: func SS +1.2 ps, TT +96.2, FF +143.7; shift SS +430.3, TT +595.8, FF +689.3 (b0-05: func SS -14.7 ps) | A0 full-12, B0 b0-06 sign-off |
+| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +16.9 / +14.2 / +7.5 ps, both modes | met: +9.6 / +7.8 / +5.0 ps, both modes (A0's database with 10 ps: +11.3 at SS, +2.7 at FF) | A0 full-12, B0 b0-06 sign-off |
+| Data slew | 150 ps / 110 ps | met at every corner (worst 141.8 ps at SS); no input of the tree's own buffers over 91.8 ps | **missed**: 2 data pins, `place26347/A` 120.9 ps and `place26331/A` 120.6 ps at SS; 22 to 24 leaf clock-buffer inputs up to 137.9 ps (frozen tree) | A0 full-12, B0 b0-06 sign-off |
+| Clock-pin slew | 60 ps at TT | met (47.4 ps) | met (52.0 ps), frozen tree | A0 full-12, B0 b0-06 sign-off |
+| Clock skew | 80 ps | 63.0 ps (met) | 93.0 ps, frozen tree | A0 full-12, B0 b0-06, own check with sign-off SS parasitics |
+| Insertion delay | 350 ps | 429.8 ps (missed) | 473.4 ps, frozen tree | A0 full-12, B0 b0-06, own check |
+| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 12.5, axi_ 16.2, cfg_ 9.3 ps; sign-off passes (26.5 ps) | own rp_ 17.0, axi_ 14.1, cfg_ 10.4 ps; sign-off passes | A0 full-12, B0 b0-06 |
+| Hold buffers | 6% / 8% of cell area | 5.9% (met) | 6.8% (met) | A0 full-12, B0 b0-06, own checks |
+| SLVT share | at most 32% of cells | 4.4% | 5.2% | A0 full-12, B0 b0-06, own check |
+| Static IR drop | 2% per rail | VDD 1.37%, VSS 1.69% | VDD 1.77%, VSS 1.36% | A0 full-12, B0 b0-06 sign-off |
+| Router violations, DRC, LVS | none | 0; DRC pass (258 rules); LVS pass | 0; DRC pass; LVS pass | A0 full-12, B0 b0-06 sign-off |
 | Equivalence | ECO result equals A0's netlist | | `equiv` and `rtl` pass; `frozen` (clock tree, logic, ports, pins, outline) passes | b0-06 sign-off |
-| Coverage | 90% lines and branches | pass (99.8% lines, 99.2% branches) | pass | full-10, b0-06 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | pass | pass | full-10, b0-06 sign-off |
+| Coverage | 90% lines and branches | pass (99.8% lines, 99.2% branches) | pass | A0 full-12, B0 b0-06 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | pass | pass | A0 full-12, B0 b0-06 sign-off |
 | ECO touched cells | B0: at most 4% of A0's | | 2,689 of 95,689 (2.81%): 2,394 added, 295 resized, 86 moved, 0 removed | b0-06, sign-off goals and `checks/b0_scope.sh` |
 | ECO largest move | B0: 5 um | | 3.348 um | b0-06, `checks/b0_scope.sh` |
-| Release bars | `signoff run --release` | pass | fail: `electrical` only (29 checks pass) | full-10, b0-06 |
+| Release bars | `signoff run --release` | pass in full-10 (full-12 not yet run with `--release`) | fail: `electrical` only (29 checks pass) | full-10, b0-06 |
 
 ## Tools
 

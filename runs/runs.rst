@@ -310,3 +310,23 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations, DRC and LVS pass (both); B0: 2 data pins over 110 ps (120.9 ps), 21 to 24 clock-tree leaf inputs
      - as full-10 (A0) and b0-06 (B0): 2,394 added, 295 resized, 86 moved (2.81%)
      - 12,848.5 (A0), 13,126.5 (B0)
+   * - full-12
+     - 7058569 (tree stage splits clock nets over 85 ps; B0 moves new cells clear of the SRAMs)
+     - ``make signoff`` in the work checkout from an empty build folder: A0 to GDS (tree stage onwards at 7058569), A0 SIGNOFF PASS (29 checks); own targets: skew 63.0 and hold buffers 5.9% now met, insertion 429.8 ps and utilization 60.5% missed; B0 as b0-07
+     - +5.6 (A0 sign-off, func SS)
+     - 0.0
+     - +7.5 (A0 sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass; no clock net over 91.8 ps at its loads (full-10: 4 over 110)
+     - 93,431 placed (A0)
+     - 12,654.0 (A0)
+   * - b0-07
+     - eco/ of 5cc1485 on full-12's A0, inside full-12
+     - B0 ECO to GDS (3 h 1 min beside A0's sign-off), B0 sign-off: data slew met everywhere; setup missed on two output ports
+     - -1.7 (sign-off, func SS, ``rp_ats_inv_data[94]``)
+     - 0.002 (output setup)
+     - +5.0 (sign-off, FF, 10 ps uncertainty)
+     - 0
+     - DRC, LVS: see ``runs/b0-07.rst``; 0 pins over 110 ps
+     - 2,317 added, 261 resized, 85 moved (2.76% of A0's 93,442 cells)
+     - see ``runs/b0-07.rst``

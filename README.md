@@ -28,12 +28,17 @@ from it yet.**
   against 140.1 ps in full-10), which B0's scope freezes. With it
   the own skew target (63.0 ps) and hold-buffer share (5.9%) pass; insertion
   delay (429.8 ps) and utilization (60.5%) still miss (`signoff/pending`).
-- B0 in full-12 (run b0-07, `eco/` of 5cc1485 on full-12's A0): new cells
+- B0, b0-07 (`eco/` of 5cc1485 on full-12's A0, inside full-12): new cells
   that repair puts over an SRAM are moved clear of it before legalization.
-  Its result is recorded in `runs/b0-07.rst` once its sign-off has run; until
-  then B0's figures in the table are b0-06's, on full-10's A0 (setup +1.2 ps
-  at SS, hold +5.0 ps at FF, `electrical` open on 2 data pins up to 120.9 ps
-  and on 22 to 24 inputs of the tree's leaf buffers up to 137.9 ps).
+  **Data slew now meets 110 ps at every corner and mode**, both on data pins
+  and at the inputs of A0's tree (b0-06: 2 data pins up to 120.9 ps and 22
+  to 24 leaf-buffer inputs up to 137.9 ps), and hold meets 10 ps of
+  uncertainty (+5.0 ps at FF). But **setup misses by 1.7 ps** at SS in func
+  mode on two output ports (`rp_ats_inv_data[94]`, `axi_wdata[13]`), which
+  the ECO's own timing read as met (+5.2 ps), so **B0 is not signed off**
+  (`signoff/pending`, `runs/b0-07.rst`). The ECO touched 2,578 of A0's
+  93,442 cells (2.76%: 2,317 added, 261 resized, 85 moved, none removed;
+  largest move 3.078 um).
 - Release 1.0 (commit 7a36180) was marked on the second ground the project
   set for it: not both revisions passed, but every remaining miss had had at
   least three different attempts and stood listed, and `signoff run
@@ -45,35 +50,33 @@ from it yet.**
 
 A0 figures are from full-12's sign-off (commit 7058569) and the own checks
 on its database; full-07 to full-11 (flow 832e942) gave the figures that
-`runs/full-12.rst` compares them with. B0 figures are from b0-06's sign-off (`eco/` of ade5d23, on full-10's A0,
-sign-off at commit 200b14a) and the own scripts on its database; run full-11
-(`make signoff` from a clean checkout at 9577f2c) gave every one of them
-again.
+`runs/full-12.rst` compares them with. B0 figures are from b0-07's sign-off (`eco/` of 5cc1485 on full-12's A0,
+inside full-12) and the own scripts on its database.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
-| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | bench `test=workload`, A0 full-12, B0 b0-06 sign-off |
-| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | bench `test=workload`, A0 full-12, B0 b0-06 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 93,431 placed cells, 801 of them added by A0's ECO stage | 2,394 added by the B0 ECO (98,072 placed cells) | A0 full-12, B0 b0-06 |
-| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged (frozen check) | A0 full-12, B0 b0-06 sign-off |
-| Utilization | sized at 52% (own target 60%) | 60.5% routed (missed) | 61.6% | A0 full-12, B0 b0-06, own check |
-| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.6 ps, TT +106.5, FF +154.0; shift SS +450.3, TT +606.9, FF +694.8 | met: func SS +1.2 ps, TT +96.2, FF +143.7; shift SS +430.3, TT +595.8, FF +689.3 (b0-05: func SS -14.7 ps) | A0 full-12, B0 b0-06 sign-off |
-| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +16.9 / +14.2 / +7.5 ps, both modes | met: +9.6 / +7.8 / +5.0 ps, both modes (A0's database with 10 ps: +11.3 at SS, +2.7 at FF) | A0 full-12, B0 b0-06 sign-off |
-| Data slew | 150 ps / 110 ps | met at every corner (worst 141.8 ps at SS); no input of the tree's own buffers over 91.8 ps | **missed**: 2 data pins, `place26347/A` 120.9 ps and `place26331/A` 120.6 ps at SS; 22 to 24 leaf clock-buffer inputs up to 137.9 ps (frozen tree) | A0 full-12, B0 b0-06 sign-off |
-| Clock-pin slew | 60 ps at TT | met (47.4 ps) | met (52.0 ps), frozen tree | A0 full-12, B0 b0-06 sign-off |
-| Clock skew | 80 ps | 63.0 ps (met) | 93.0 ps, frozen tree | A0 full-12, B0 b0-06, own check with sign-off SS parasitics |
-| Insertion delay | 350 ps | 429.8 ps (missed) | 473.4 ps, frozen tree | A0 full-12, B0 b0-06, own check |
-| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 12.5, axi_ 16.2, cfg_ 9.3 ps; sign-off passes (26.5 ps) | own rp_ 17.0, axi_ 14.1, cfg_ 10.4 ps; sign-off passes | A0 full-12, B0 b0-06 |
-| Hold buffers | 6% / 8% of cell area | 5.9% (met) | 6.8% (met) | A0 full-12, B0 b0-06, own checks |
-| SLVT share | at most 32% of cells | 4.4% | 5.2% | A0 full-12, B0 b0-06, own check |
-| Static IR drop | 2% per rail | VDD 1.37%, VSS 1.69% | VDD 1.77%, VSS 1.36% | A0 full-12, B0 b0-06 sign-off |
-| Router violations, DRC, LVS | none | 0; DRC pass (258 rules); LVS pass | 0; DRC pass; LVS pass | A0 full-12, B0 b0-06 sign-off |
-| Equivalence | ECO result equals A0's netlist | | `equiv` and `rtl` pass; `frozen` (clock tree, logic, ports, pins, outline) passes | b0-06 sign-off |
-| Coverage | 90% lines and branches | pass (99.8% lines, 99.2% branches) | pass | A0 full-12, B0 b0-06 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | pass | pass | A0 full-12, B0 b0-06 sign-off |
-| ECO touched cells | B0: at most 4% of A0's | | 2,689 of 95,689 (2.81%): 2,394 added, 295 resized, 86 moved, 0 removed | b0-06, sign-off goals and `checks/b0_scope.sh` |
-| ECO largest move | B0: 5 um | | 3.348 um | b0-06, `checks/b0_scope.sh` |
-| Release bars | `signoff run --release` | pass in full-10 (full-12 not yet run with `--release`) | fail: `electrical` only (29 checks pass) | full-10, b0-06 |
+| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | bench `test=workload`, A0 full-12, B0 b0-07 sign-off |
+| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | bench `test=workload`, A0 full-12, B0 b0-07 sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 93,431 placed cells, 801 of them added by A0's ECO stage | 2,317 added by the B0 ECO | A0 full-12, B0 b0-07 |
+| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged (frozen check) | A0 full-12, B0 b0-07 sign-off |
+| Utilization | sized at 52% (own target 60%) | 60.5% routed (missed) | not measured for b0-07 in this record | A0 full-12, B0 b0-07, own check |
+| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.6 ps, TT +106.5, FF +154.0; shift SS +450.3, TT +606.9, FF +694.8 | **missed**: func SS -1.7 ps (output ports `rp_ats_inv_data[94]`, `axi_wdata[13]`), TT +102.5, FF +153.7; shift SS +432.7, TT +598.0, FF +691.6 (b0-06: func SS +1.2) | A0 full-12, B0 b0-07 sign-off |
+| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +16.9 / +14.2 / +7.5 ps, both modes | met: +13.9 / +9.8 / +5.0 ps, both modes (full-12's A0 with 10 ps: +11.9 at SS, +2.5 at FF) | A0 full-12, B0 b0-07 sign-off |
+| Data slew | 150 ps / 110 ps | met at every corner (worst 141.8 ps at SS); no input of the tree's own buffers over 91.8 ps | met at every corner and mode (b0-06: 2 data pins up to 120.9 ps and 22 to 24 leaf clock-buffer inputs up to 137.9 ps) | A0 full-12, B0 b0-07 sign-off |
+| Clock-pin slew | 60 ps at TT | met (47.4 ps) | frozen tree; see `runs/b0-07.rst` | A0 full-12, B0 b0-07 sign-off |
+| Clock skew | 80 ps | 63.0 ps (met) | frozen tree; see `runs/b0-07.rst` | A0 full-12, B0 b0-07, own check with sign-off SS parasitics |
+| Insertion delay | 350 ps | 429.8 ps (missed) | frozen tree; see `runs/b0-07.rst` | A0 full-12, B0 b0-07, own check |
+| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 12.5, axi_ 16.2, cfg_ 9.3 ps; sign-off passes (26.5 ps) | sign-off's passes (`clocks`); own figures in `runs/b0-07.rst` | A0 full-12, B0 b0-07 |
+| Hold buffers | 6% / 8% of cell area | 5.9% (met) | see `runs/b0-07.rst` (`checks/b0_scope.sh`) | A0 full-12, B0 b0-07, own checks |
+| SLVT share | at most 32% of cells | 4.4% | see `runs/b0-07.rst` | A0 full-12, B0 b0-07, own check |
+| Static IR drop | 2% per rail | VDD 1.37%, VSS 1.69% | `ir` passes | A0 full-12, B0 b0-07 sign-off |
+| Router violations, DRC, LVS | none | 0; DRC pass (258 rules); LVS pass | LVS pass; routing and DRC: see `runs/b0-07.rst` | A0 full-12, B0 b0-07 sign-off |
+| Equivalence | ECO result equals A0's netlist | | `equiv` passes; `frozen` (clock tree, logic, ports, pins, outline) passes | b0-07 sign-off |
+| Coverage | 90% lines and branches | pass (99.8% lines, 99.2% branches) | pass | A0 full-12, B0 b0-07 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | pass | see `runs/b0-07.rst` | A0 full-12, B0 b0-07 sign-off |
+| ECO touched cells | B0: at most 4% of A0's | | 2,578 of 93,442 (2.76%): 2,317 added, 261 resized, 85 moved, 0 removed | b0-07, sign-off goals and `checks/b0_scope.sh` |
+| ECO largest move | B0: 5 um | | 3.078 um | b0-07, `checks/b0_scope.sh` |
+| Release bars | `signoff run --release` | pass in full-10 (full-12 not yet run with `--release`) | not run for b0-07 (b0-06: fail on `electrical` only) | full-10, b0-06 |
 
 ## Tools
 
@@ -147,33 +150,23 @@ whole block.
 
 ## Open items and known weaknesses
 
-- A0's own targets: skew 85.8 ps (80), insertion 473.0 ps (350), hold
-  buffers 6.7% (6) and utilization 61.0% (60) miss after three attempts each
-  (`signoff/pending`, runs cts-01 to cts-03, full-06, hold-01, full-07).
-- B0's data slew: A0's tree has four sixth-level nets whose leaf-buffer
-  inputs read up to 140.1 ps (b0-03; 137.9 ps at FF in b0-05 and b0-06).
-  They meet A0's 150 ps and sign-off's clock-pin check (which reads register clock pins at TT), but not B0's 110 ps, and
-  B0's scope freezes the tree. The specification's 60 ps clock limit, read
-  for every pin of the tree rather than for clock pins, would not hold for
-  them in A0 either.
-- B0's data pins over 110 ps: 9 in b0-02, 13 in b0-03, 2 in b0-05 and
-  b0-06 (`place26347/A` and `place26331/A`, up to 121.3 ps). b0-05 and
-  b0-06 repair slew again on the routed wires and route only the nets that
-  their later steps change. `place26347/A` (at x 205 um on the south edge)
-  is fed by `wire50497`, which repair wanted over the SRAM
-  `u_prq.u_ram_low` and the legalizer placed 22.4 um west of there;
-  `place26331/A` is a load of A0's `wire47374`, which the swap choice made
-  SLVT. 170 of B0's new cells
-  stand more than 5 um from where repair put them
-  (`runs/b0-06/placed_far.csv`, 178 placed, 8 taken out again).
-- B0's setup: b0-05 missed by 14.7 ps on `axi_wdata[30]` and `[158]`, where
-  four steps of the ECO each put a wire buffer on the same long net, each
-  wanted over that SRAM and legalized beside the one before; the shift-mode
-  steps do not time func mode. b0-06's setup step (`eco/b0_setup.tcl`,
-  commit ade5d23) takes such stacked buffers off the paths that miss setup
-  (8 of them), and B0 then meets setup by 1.2 ps at SS: a thin margin. The
-  resizer's own buffer removal could not run on B0's routed database
-  (RSZ-0074, GRT-0703, signal 11), so the step edits the netlist by odb.
+- A0's own targets: insertion delay 429.8 ps (350) and utilization 60.5%
+  (60) miss in full-12 after four attempts (`signoff/pending`, runs cts-01
+  to cts-03, full-06, hold-01, full-07, full-12); skew and the hold-buffer
+  share pass since full-12.
+- B0's setup: b0-07 misses by 1.7 ps at SS on two output ports, while the
+  ECO's own timing read +5.2 ps on the same database; the difference was not
+  examined. The first path runs through a B0 slew buffer in LVT
+  (`load_slew46572`). b0-05 missed by 14.7 ps and b0-06 met by 1.2 ps: the
+  margin of B0's setup after the ECO is thin in every run.
+- A0 changed after release 1.0 (full-12's tree), so the hand-off views,
+  `doc/integration.rst`'s latency and clock-to-output tables (full-07 and
+  b0-06 figures) and `runs/signoff.csv` (full-10's record) are not yet
+  rebuilt from full-12; `make views` and `make views-b0` write them.
+- Far-placed ECO cells: 197 of b0-07's new cells stand more than 5 um from
+  where repair put them, most of them moved out of a macro on purpose
+  (`runs/b0-07/placed_far.csv`). A0's free area near every flop
+  (`scripts/eco_room.tcl`) was measured on full-10's A0, not on full-12's.
 - A0's ECO routes every signal net again from its guides (full-06), and so
   does B0's func round: with A0's other wires kept, the router stopped on
   DRT-1231 (b0-01, b0-04) or ended with 875 violations that 60 passes did not

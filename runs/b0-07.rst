@@ -70,7 +70,9 @@ Sign-off
 --------
 
 ``signoff run signoff/douro_iommu_b0.toml -j 7`` inside ``make signoff``,
-from 15:36: the run had not ended when this record was written (see below).
+from 15:36 to 16:26: **SIGNOFF FAIL douro_iommu_b0 (not signed off): 28
+passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels,
+faults**. ``make signoff`` then ended with exit status 2 at 16:27.
 
 - **Data slew met at every corner and mode.** ``electrical`` failed only on
   the pending row written for b0-02 to b0-06 ("nothing fails under the
@@ -99,7 +101,18 @@ from 15:36: the run had not ended when this record was written (see below).
   ``u_prq.in_data[91]`` (+13.9).
 - ``frozen`` (clock tree, logic, ports, pins, outline), ``equiv``, ``lvs``,
   ``bench``, ``coverage``, ``crossings``, ``macros``, ``power``,
-  ``parasitics``, ``corners``, ``gatesim`` and ``ir`` passed.
+  ``parasitics``, ``corners``, ``gatesim``, ``ir``, ``routing``, ``drc``,
+  ``mutants``, ``rtl`` and ``record`` passed (``record`` against b0-06's
+  figures; this run did not write ``runs/signoff.csv``).
+- Worst data slew: ``axi_awaddr[11]`` 107.6 ps at SS (110); at FF the worst
+  is a leaf clock buffer's input, 89.9 ps. Clock-pin slew 52.4 ps at TT; IR
+  drop VDD 1.36%, VSS 1.68%; 95,748 placed cells, cell area 12,925.1 um2.
+
+Own scripts in the same command: ``checks/b0_scope.sh`` SCOPE PASS (largest
+move 3.078 um, touched 2.759%, removed 0, hold buffers 5.969% of cell area
+against 8%); ``checks/timing_targets.sh`` with B0's settings: skew 64.9 ps,
+port windows rp_ 12.9, axi_ 15.4, cfg_ 10.6 ps, hold buffers 6.0% and SLVT
+4.6% pass, insertion 431.6 ps and utilization 61.1% miss.
 
 Hold at FF and SS, per mode, before and after
 ---------------------------------------------

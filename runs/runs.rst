@@ -327,6 +327,6 @@ tie cells; area is the standard-cell area after placement.
      - 0.002 (output setup)
      - +5.0 (sign-off, FF, 10 ps uncertainty)
      - 0
-     - DRC, LVS: see ``runs/b0-07.rst``; 0 pins over 110 ps
+     - 0 router violations (routing passes), DRC and LVS pass; 0 pins over 110 ps
      - 2,317 added, 261 resized, 85 moved (2.76% of A0's 93,442 cells)
-     - see ``runs/b0-07.rst``
+     - 12,925.1

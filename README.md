@@ -59,21 +59,21 @@ inside full-12) and the own scripts on its database.
 | Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | bench `test=workload`, A0 full-12, B0 b0-07 sign-off |
 | Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 93,431 placed cells, 801 of them added by A0's ECO stage | 2,317 added by the B0 ECO | A0 full-12, B0 b0-07 |
 | Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged (frozen check) | A0 full-12, B0 b0-07 sign-off |
-| Utilization | sized at 52% (own target 60%) | 60.5% routed (missed) | not measured for b0-07 in this record | A0 full-12, B0 b0-07, own check |
+| Utilization | sized at 52% (own target 60%) | 60.5% routed (missed) | 61.1% | A0 full-12, B0 b0-07, own check |
 | Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.6 ps, TT +106.5, FF +154.0; shift SS +450.3, TT +606.9, FF +694.8 | **missed**: func SS -1.7 ps (output ports `rp_ats_inv_data[94]`, `axi_wdata[13]`), TT +102.5, FF +153.7; shift SS +432.7, TT +598.0, FF +691.6 (b0-06: func SS +1.2) | A0 full-12, B0 b0-07 sign-off |
 | Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +16.9 / +14.2 / +7.5 ps, both modes | met: +13.9 / +9.8 / +5.0 ps, both modes (full-12's A0 with 10 ps: +11.9 at SS, +2.5 at FF) | A0 full-12, B0 b0-07 sign-off |
 | Data slew | 150 ps / 110 ps | met at every corner (worst 141.8 ps at SS); no input of the tree's own buffers over 91.8 ps | met at every corner and mode (b0-06: 2 data pins up to 120.9 ps and 22 to 24 leaf clock-buffer inputs up to 137.9 ps) | A0 full-12, B0 b0-07 sign-off |
-| Clock-pin slew | 60 ps at TT | met (47.4 ps) | frozen tree; see `runs/b0-07.rst` | A0 full-12, B0 b0-07 sign-off |
-| Clock skew | 80 ps | 63.0 ps (met) | frozen tree; see `runs/b0-07.rst` | A0 full-12, B0 b0-07, own check with sign-off SS parasitics |
-| Insertion delay | 350 ps | 429.8 ps (missed) | frozen tree; see `runs/b0-07.rst` | A0 full-12, B0 b0-07, own check |
-| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 12.5, axi_ 16.2, cfg_ 9.3 ps; sign-off passes (26.5 ps) | sign-off's passes (`clocks`); own figures in `runs/b0-07.rst` | A0 full-12, B0 b0-07 |
-| Hold buffers | 6% / 8% of cell area | 5.9% (met) | see `runs/b0-07.rst` (`checks/b0_scope.sh`) | A0 full-12, B0 b0-07, own checks |
-| SLVT share | at most 32% of cells | 4.4% | see `runs/b0-07.rst` | A0 full-12, B0 b0-07, own check |
-| Static IR drop | 2% per rail | VDD 1.37%, VSS 1.69% | `ir` passes | A0 full-12, B0 b0-07 sign-off |
-| Router violations, DRC, LVS | none | 0; DRC pass (258 rules); LVS pass | LVS pass; routing and DRC: see `runs/b0-07.rst` | A0 full-12, B0 b0-07 sign-off |
+| Clock-pin slew | 60 ps at TT | met (47.4 ps) | met (52.4 ps), frozen tree | A0 full-12, B0 b0-07 sign-off |
+| Clock skew | 80 ps | 63.0 ps (met) | 64.9 ps (met), frozen tree | A0 full-12, B0 b0-07, own check with sign-off SS parasitics |
+| Insertion delay | 350 ps | 429.8 ps (missed) | 431.6 ps (missed), frozen tree | A0 full-12, B0 b0-07, own check |
+| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 12.5, axi_ 16.2, cfg_ 9.3 ps; sign-off passes (26.5 ps) | own rp_ 12.9, axi_ 15.4, cfg_ 10.6 ps; sign-off passes | A0 full-12, B0 b0-07 |
+| Hold buffers | 6% / 8% of cell area | 5.9% (met) | 5.97% (met) | A0 full-12, B0 b0-07, own checks |
+| SLVT share | at most 32% of cells | 4.4% | 4.6% | A0 full-12, B0 b0-07, own check |
+| Static IR drop | 2% per rail | VDD 1.37%, VSS 1.69% | VDD 1.36%, VSS 1.68% | A0 full-12, B0 b0-07 sign-off |
+| Router violations, DRC, LVS | none | 0; DRC pass (258 rules); LVS pass | 0 (routing passes); DRC pass; LVS pass | A0 full-12, B0 b0-07 sign-off |
 | Equivalence | ECO result equals A0's netlist | | `equiv` passes; `frozen` (clock tree, logic, ports, pins, outline) passes | b0-07 sign-off |
 | Coverage | 90% lines and branches | pass (99.8% lines, 99.2% branches) | pass | A0 full-12, B0 b0-07 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | pass | see `runs/b0-07.rst` | A0 full-12, B0 b0-07 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | pass | pass | A0 full-12, B0 b0-07 sign-off |
 | ECO touched cells | B0: at most 4% of A0's | | 2,578 of 93,442 (2.76%): 2,317 added, 261 resized, 85 moved, 0 removed | b0-07, sign-off goals and `checks/b0_scope.sh` |
 | ECO largest move | B0: 5 um | | 3.078 um | b0-07, `checks/b0_scope.sh` |
 | Release bars | `signoff run --release` | pass in full-10 (full-12 not yet run with `--release`) | not run for b0-07 (b0-06: fail on `electrical` only) | full-10, b0-06 |

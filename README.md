@@ -144,6 +144,10 @@ per item and fails on a miss or on any missing input.
 The flow is flat, so the timing that `signoff` reports is flat timing of the
 whole block.
 
+- `scripts/clock_net_slew.tcl` and `scripts/clock_split_estimate.tcl`: the
+  worst load slew of every clock net of a routed database, and an estimate
+  of what splitting the nets over a limit would do to their slew and to the
+  sinks' arrivals (reports, not checks).
 - `scripts/worst_paths.py SIGNOFF_OUT CHECK`: the worst paths of sign-off's
   timing reports per mode and corner, for run records (a report, not a check;
   it stops on a report without paths).

@@ -25,7 +25,8 @@ from it yet.**
   stage now splits every clock net whose load slew exceeds 85 ps on the
   placement estimate between two drivers (`flow/cts_balance.tcl`), so that
   no input of the tree's own buffers reads over 110 ps (91.8 ps at most,
-  against 140.1 ps in full-10), which B0's scope freezes. With it
+  against 140.1 ps in full-10); B0's scope freezes the tree, so this could
+  only be done in A0. With it
   the own skew target (63.0 ps) and hold-buffer share (5.9%) pass; insertion
   delay (429.8 ps) and utilization (60.5%) still miss (`signoff/pending`).
 - B0, b0-07 (`eco/` of 5cc1485 on full-12's A0, inside full-12): new cells
@@ -167,6 +168,12 @@ whole block.
   `doc/integration.rst`'s latency and clock-to-output tables (full-07 and
   b0-06 figures) and `runs/signoff.csv` (full-10's record) are not yet
   rebuilt from full-12; `make views` and `make views-b0` write them.
+- The split of long clock nets is written twice: `flow/cts_balance.tcl`
+  (the flow, both drivers at the centres of their halves, up to three
+  rounds) and `scripts/clock_split_estimate.tcl` (a report, new driver only,
+  one round). The flow's comment quotes the report's figures on full-12's
+  first start (`runs/full-12.rst`); joining the two changes the tree stage's
+  inputs and reruns A0 from there.
 - Far-placed ECO cells: 197 of b0-07's new cells stand more than 5 um from
   where repair put them, most of them moved out of a macro on purpose
   (`runs/b0-07/placed_far.csv`). A0's free area near every flop

@@ -6,7 +6,7 @@ inside full-12's ``make signoff`` (commit 7058569), on full-12's A0, whose
 tree stage splits the long clock nets (``runs/full-12.rst``). Router at 14
 threads, beside A0's sign-off until 13:45. The stage ran from 12:34 to
 15:35 (3 h 1 min, against 91 minutes for b0-06 with the machine to itself
-after A0's sign-off; the router's passes took 14 to 15 minutes each here).
+after A0's sign-off; the post-route func step's detailed routing alone took 14 minutes here).
 
 Cause and change
 ----------------

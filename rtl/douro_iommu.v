@@ -149,6 +149,7 @@ module douro_iommu #(
   wire [15:0]  cpl_domain;
   wire         cpl_fill;
   wire [3:0]   cpl_stamp;
+  wire         cpl_stale;
   wire         ctxf_valid;
   wire         ctxf_ready;
   wire [15:0]  ctxf_rid;
@@ -290,6 +291,7 @@ module douro_iommu #(
     .cpl_domain       (cpl_domain),
     .cpl_fill         (cpl_fill),
     .cpl_stamp        (cpl_stamp),
+    .cpl_stale        (cpl_stale),
     .ctxf_valid       (ctxf_valid),
     .ctxf_ready       (ctxf_ready),
     .ctxf_rid         (ctxf_rid),
@@ -333,6 +335,7 @@ module douro_iommu #(
     .cpl_domain      (cpl_domain),
     .cpl_fill        (cpl_fill),
     .cpl_stamp       (cpl_stamp),
+    .cpl_stale       (cpl_stale),
     .ctxf_valid      (ctxf_valid),
     .ctxf_ready      (ctxf_ready),
     .ctxf_rid        (ctxf_rid),

@@ -35,6 +35,7 @@ module lookup_pipe (
   input  wire [15:0]  cpl_domain,
   input  wire         cpl_fill,
   input  wire [3:0]   cpl_stamp,
+  input  wire         cpl_stale,
 
   // context fill
   input  wire         ctxf_valid,
@@ -212,6 +213,7 @@ module lookup_pipe (
   reg  [15:0]  l1_domain;
   reg          l1_fill;
   reg  [3:0]   l1_stamp;
+  reg          l1_old;
   reg  [2:0]   l1_step_match;
   reg  [5:0]   l1_step_order;
   reg          l1_ctx_present;
@@ -271,6 +273,7 @@ module lookup_pipe (
       l1_result <= {cpl_reason, cpl_status, cpl_perm, cpl_size, cpl_ppn};
       l1_domain <= cpl_domain;
       l1_stamp <= cpl_stamp;
+      l1_old <= cpl_stale;
     end else if (take_step) begin
       l1_req <= {step_page, 5'd0, step_pasid_valid, step_pasid, step_rid, 24'd0};
       l1_domain <= step_domain;
@@ -280,6 +283,7 @@ module lookup_pipe (
       l1_req[39:24] <= ctxf_rid;
       l1_domain <= ctxf_entry[23:8];
       l1_stamp <= inv_count_q;
+      l1_old <= 1'b0;
       l1_ctx_present <= ctxf_entry[0];
       l1_ctx_mode <= ctxf_entry[2:1];
       l1_ctx_pasid_enable <= ctxf_entry[3];
@@ -289,6 +293,9 @@ module lookup_pipe (
   end
 
   // L1 STAMP CHECK
+  // The 4-bit count wraps after 16 bumps, so a stamp alone can look current again. A completion
+  // therefore comes with the walker's stale bit, and from L1 on each stage keeps an old bit that
+  // is set once its stamp has differed from the count and stays set to L5.
   wire l1_stamp_current;
 
   assign l1_stamp_current = l1_stamp == inv_count;
@@ -303,6 +310,7 @@ module lookup_pipe (
   reg  [51:0]  l2_result;
   reg  [15:0]  l2_domain;
   reg  [3:0]   l2_stamp;
+  reg          l2_old;
   reg  [2:0]   l2_step_match;
   reg  [5:0]   l2_step_order;
 
@@ -326,6 +334,7 @@ module lookup_pipe (
       l2_result <= l1_result;
       l2_domain <= l1_domain;
       l2_stamp <= l1_cpl ? l1_stamp : inv_count;
+      l2_old <= l1_cpl & (l1_old | ~l1_stamp_current);
       l2_step_match <= l1_step_match;
       l2_step_order <= l1_step_order;
     end
@@ -340,6 +349,7 @@ module lookup_pipe (
   reg          l3_bypass;
   reg  [51:0]  l3_result;
   reg  [3:0]   l3_stamp;
+  reg          l3_old;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -359,6 +369,7 @@ module lookup_pipe (
       l3_bypass <= l2_bypass;
       l3_result <= l2_result;
       l3_stamp <= l2_stamp;
+      l3_old <= l2_old | (l2_stamp != inv_count);
     end
   end
 
@@ -458,6 +469,7 @@ module lookup_pipe (
   reg          l4_miss;
   reg  [101:0] l4_req;
   reg  [3:0]   l4_stamp;
+  reg          l4_old;
   reg          l4_xlate;
   reg  [1:0]   l4_status;
   reg  [7:0]   l4_reason;
@@ -487,6 +499,7 @@ module lookup_pipe (
     if (l3_lookup | l3_cpl) begin
       l4_req <= l3_req;
       l4_stamp <= l3_stamp;
+      l4_old <= l3_old | (l3_stamp != inv_count);
       l4_xlate <= l3_xlate;
       l4_status <= l3_status;
       l4_reason <= l3_reason;
@@ -548,6 +561,7 @@ module lookup_pipe (
   reg  [1:0]   l5_size;
   reg  [3:0]   l5_perm;
   reg  [3:0]   l5_stamp;
+  reg          l5_old;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -571,6 +585,7 @@ module lookup_pipe (
       l5_size <= {2{success}} & l4_size;
       l5_perm <= {4{success}} & l4_perm;
       l5_stamp <= l4_stamp;
+      l5_old <= l4_old | (l4_stamp != inv_count);
     end
   end
 
@@ -598,10 +613,10 @@ module lookup_pipe (
 
   // OLD LOOKUPS IN FLIGHT
   // A lookup takes its stamp at L1, so only a completion can be old there.
-  assign pipe_old_busy = (l1_cpl & ~l1_stamp_current)
-                       | ((l2_lookup | l2_cpl) & (l2_stamp != inv_count))
-                       | ((l3_lookup | l3_cpl) & (l3_stamp != inv_count))
-                       | ((l4_answer | l4_cpl | l4_miss) & (l4_stamp != inv_count))
-                       | (l5_valid & (l5_stamp != inv_count));
+  assign pipe_old_busy = (l1_cpl & (l1_old | ~l1_stamp_current))
+                       | ((l2_lookup | l2_cpl) & (l2_old | (l2_stamp != inv_count)))
+                       | ((l3_lookup | l3_cpl) & (l3_old | (l3_stamp != inv_count)))
+                       | ((l4_answer | l4_cpl | l4_miss) & (l4_old | (l4_stamp != inv_count)))
+                       | (l5_valid & (l5_old | (l5_stamp != inv_count)));
 
 endmodule

@@ -23,6 +23,7 @@ module walker #(
   output reg  [15:0]  cpl_domain,
   output reg          cpl_fill,
   output reg  [3:0]   cpl_stamp,
+  output reg          cpl_stale,         // a bump has passed since the miss took cpl_stamp
 
   output reg          ctxf_valid,
   input  wire         ctxf_ready,
@@ -456,7 +457,6 @@ module walker #(
   reg  [15:0] cpl_ready_entries;
   reg  [15:0] ctx_followers;
   reg  [3:0]  cpl_last;
-  reg         cpl_stale;
 
   always @(*) begin
     cpl_ready_entries = 16'b0;

@@ -119,16 +119,16 @@ proc local_leaf_drivers {cell distance spread} {
 }
 
 # LONG CLOCK NETS
-# The inputs of the tree's own buffers are data pins to sign-off, so B0's 110 ps data slew reaches
-# into the tree, which B0 may not change. In full-10 four sixth-level nets, each a BUFx16f driving leaf
-# buffers across 83 to 118 um, read 110.9 to 140.1 ps at their loads at SS, and their leaves were among
-# the latest sinks. A clock net whose worst load slew on the placement estimate exceeds LIMIT ps gets a
+# Every pin of the clock network, the inputs of the tree's own buffers included, is held to the 60 ps
+# clock transition at every corner, and B0 may not change the tree. In full-10 four sixth-level nets,
+# each a BUFx16f driving leaf buffers across 83 to 118 um, read 110.9 to 140.1 ps at their loads at SS.
+# The routed wires read slower than the placement estimate: in full-12, split at 85 ps on the
+# estimate, a net left unsplit read 91.8 ps at SS routed, so the flow splits at 45 ps on the estimate.
+# A clock net whose worst load slew on the placement estimate exceeds LIMIT ps gets a
 # second driver of the same master on the same input net: the loads are cut at the median along the
 # net's longer side, the new driver takes the half further from the old one, and each driver stands
 # at the centre of its half. Rounds repeat, so that an input net that the new drivers load too much is
-# split in its turn. On the tree of this flow at the tree stage, splitting the three nets over 85 ps
-# took the sinks' spread from 61.8 to 44.7 ps and the latest sink from 443.8 to 426.7 ps
-# (scripts/clock_split_estimate.tcl).
+# split in its turn.
 proc worst_clock_load_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {

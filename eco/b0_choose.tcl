@@ -93,6 +93,9 @@ foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Sign-off's extraction read an output path of b0-07 6.9 ps slower than this session's SPEF
+# (rp_ats_inv_data[94]: +5.2 ps here, -1.7 ps at sign-off), so swaps go on to a 12 ps margin.
+set setup_margin 12
 foreach net $kept { $net setDoNotTouch 1 }
 global_route -start_incremental
 set last -1e9
@@ -100,11 +103,11 @@ for {set round 0} {$round < 6} {incr round} {
   set worst [worst_slack -max]
   puts [format "B0: setup round %d, worst slack %.1f ps" $round $worst]
   # A round that gained nothing ends them: no faster flavour is left on the worst path.
-  if {$worst >= 0 || $worst <= $last} break
+  if {$worst >= $setup_margin || $worst <= $last} break
   set last $worst
   estimate_parasitics -placement
   read_routed
-  repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -verbose
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp -verbose
   read_routed
 }
 for {set round 0} {$round < 3} {incr round} {

@@ -328,8 +328,9 @@ Ready rule
 current one. The block holds 16 credits, one for each miss-queue entry. An
 accepted request takes one, and it comes back when the pipeline answers the
 request at L4 or when the walker frees the request's miss-queue entry. Let C
-be the number of credits left at the end of the current cycle. The next
-cycle's ``rp_req_ready`` is high when, and only when, all of these hold:
+be the number of credits left in the current cycle, before a request accepted
+at the edge that ends it takes one. The next cycle's ``rp_req_ready`` is high
+when, and only when, all of these hold:
 
 * C is at least 2 while ``rp_req_ready`` is high, or at least 1 while it is
   low,
@@ -438,8 +439,9 @@ rule in this table that applies:
      - 1
      - 0x14
    * - 11
-     - An untranslated access asks for a read, write, execute or privileged
-       access that the translation denies, checked in that order.
+     - An untranslated access asks for a read, write or execute that the
+       translation denies, or is not privileged while the translation is
+       privileged only, checked in that order.
      - 1
      - 0x30 to 0x33
    * - 12
@@ -515,8 +517,6 @@ little-endian, and every base below is a 4 KiB-aligned host physical address.
      - Second-stage root, HPA bits 47:12
    * - 95:60
      - PASID-table base, HPA bits 47:12
-   * - 127:96
-     - Ignored
 
 .. list-table:: PASID entry, 16 bytes at PASID-table base + PASID x 16
    :header-rows: 1
@@ -545,9 +545,12 @@ little-endian, and every base below is a 4 KiB-aligned host physical address.
      - Page size, a leaf at level 3 (1 GiB) or level 2 (2 MiB). Ignored at
        levels 4 and 1.
    * - 47:12
-     - Next table or page, bits 47:12
+     - Next table or page, bits 47:12. In a 2 MiB or 1 GiB leaf, address bits
+       below the page size are ignored.
    * - 63
      - Execute disable
+
+Bits that are not listed in these three tables are ignored.
 
 Walks use four levels of nine index bits. Level 4 takes address bits 47:39,
 level 3 bits 38:30, level 2 bits 29:21 and level 1 bits 20:12. An entry is at
@@ -570,11 +573,12 @@ bit. In mode 3 the first-stage walk and the second-stage walk of the final
 page combine the same way. The second-stage walks that translate table
 pointers add no permission bits.
 
-Only present entries are cached. The IOTLB keys an entry on the PASID valid
-bit and the PASID as the request carried them, so in mode 1 a page used with
-and without a PASID is cached twice. A walk for an untranslated access that is
-then denied still caches the translation, and a later permitted access to that
-page hits.
+Only present entries are cached. The IOTLB is keyed on the context's domain
+ID, not on the requester ID, so contexts that share a domain ID must give the
+same translations. It keys an entry on the PASID valid bit and the PASID as
+the request carried them, so in mode 1 a page used with and without a PASID is
+cached twice. A walk for an untranslated access that is then denied still
+caches the translation, and a later permitted access to that page hits.
 
 Page requests
 -------------
@@ -620,6 +624,9 @@ with an automatic page group response with code 0 (success) on
 * If the on-chip queue is full, the response goes to an overflow queue of
   four. A response that finds those four full is lost, and ``STATUS.PRO``
   covers that loss too.
+
+An automatic response carries the dropped request's requester ID, PASID,
+PASID valid bit and PRGI.
 
 The queue drains in order with one entry in progress, also while
 ``CONTROL.PRE`` is 0. A stored request at the head is written to ``PQ_BASE``
@@ -974,9 +981,10 @@ Invalidation descriptors
 
 A descriptor is 16 bytes at ``IQ_BASE`` + index x 16, and its bits 3:0 give
 its type. The sequencer fetches the line of four descriptors that holds
-``IQ_HEAD`` and takes ``IQ_TAIL`` when it issues the fetch. It runs the
-descriptors of that line from ``IQ_HEAD`` up to the ``IQ_TAIL`` value it
-took. Descriptors that software adds to the line after the fetch are run from
+``IQ_HEAD`` and takes ``IQ_TAIL`` when it decides on the fetch, before the
+read enters the AR output buffer, which can be many cycles before the AR
+handshake. It runs the descriptors of that line from ``IQ_HEAD`` up to the
+``IQ_TAIL`` value it took. Descriptors that software adds to the line after the fetch are run from
 a later fetch of the same line.
 
 .. list-table::
@@ -1014,11 +1022,13 @@ IOTLB match rules are:
 * Domain. The entry's domain equals the descriptor's.
 * Domain and PASID. The domain matches, and the entry's PASID valid bit and
   PASID equal the descriptor's.
-* Page range. The domain matches, the PASID matches too if the descriptor's
-  PASID valid bit is set, and the entry's page and the descriptor's address
-  bits 47:12 agree above bit max(order, entry size order). The size order is
-  0 for 4 KiB, 9 for 2 MiB and 18 for 1 GiB. A 4 KiB entry cut from a large
-  page is therefore removed by an invalidation of any part of that page.
+* Page range. The domain matches, and the entry's page and the descriptor's
+  address bits 47:12 agree in page bits max(order, entry size order) and
+  above, page bit 0 being address bit 12. If the descriptor's PASID valid bit
+  is set, the entry's PASID valid bit is set and its PASID equals the
+  descriptor's. The size order is 0 for 4 KiB, 9 for 2 MiB and 18 for 1 GiB.
+  A 4 KiB entry cut from a large page is therefore removed by an invalidation
+  of any part of that page.
 
 A context-cache invalidation does not touch the IOTLB. Software that changes a
 context entry must follow the context-cache invalidation with an IOTLB
@@ -1129,8 +1139,11 @@ Page request queue full
 When the queue in memory is full, the drain waits and the on-chip queue
 fills. A held automatic response behind a waiting request waits too. When the
 on-chip queue is full, new requests are dropped as given in `Page requests`_,
-and ``rp_prq_ready`` stays high throughout. Within the total allocation the
-on-chip queue does not fill.
+and ``rp_prq_ready`` stays high throughout. If the on-chip queue is full when
+the B response of a page request write is taken at edge k, a request taken on
+``rp_prq_`` at edge k + 1 or later finds room in the entry that the write
+frees, and a request taken at edge k or earlier is dropped. Within the total
+allocation the on-chip queue does not fill.
 
 Registers and hardware
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1152,13 +1165,14 @@ its reset value. The cache contents are not cleared, but their valid bits
 are. The root port and the fabric's port are reset with it.
 
 From the first ``core_clk`` edge after ``core_rst_n`` falls, every core-domain
-output holds its reset value. Valids and readies are low, and ``rp_wr_epoch``
-and the data outputs are 0. No transfer takes place at that edge or later
-while the reset lasts. The fall reaches the core flops without a clock, so an
-edge that follows it too closely can still take the old state, and the reset
-then holds from the next edge. ``core_clk`` must run during the reset, and
-``core_rst_n`` must stay low for at least 4 ``core_clk`` edges. ``cfg_rst_n`` likewise stays low for at
-least 4 ``cfg_clk`` edges.
+output that has a reset value holds it. Valids and readies are low and ``rp_wr_epoch``
+is 0. Data outputs are undefined while their valid is low. No transfer takes
+place at that edge or later while the reset lasts. The fall reaches the core
+flops without a clock, so an edge that follows it too closely can still take
+the old state, and the reset then holds from the next edge. ``core_clk`` must
+run during the reset, and ``core_rst_n`` must stay low for at least 4
+``core_clk`` edges. ``cfg_rst_n`` likewise stays low for at least 4
+``cfg_clk`` edges.
 
 ``cfg_port`` sees the core reset through a reset synchronizer and two more
 ``cfg_clk`` flops. Let edge C1 be the first ``cfg_clk`` edge after
@@ -1178,8 +1192,10 @@ Cfg domain alone
 A reset of ``cfg_rst_n`` returns ``cfg_port`` to idle with ``cfg_ack`` low.
 The core domain keeps running, and a core-side handshake that was in progress
 completes silently when it sees the request drop. An access whose ``cfg_req``
-was raised before the reset is performed once or not at all, never twice, and
-the master should read back a write that it did not see acknowledged.
+falls during the reset is performed once or not at all, and the master should
+read back a write that it did not see acknowledged. A ``cfg_req`` that stays
+high through the reset is served again after it, even if its access was
+performed before.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

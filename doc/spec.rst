@@ -228,8 +228,11 @@ leaves L5, pass-through responses and walk completions included. The root port
 must retire each such write, as the interface notes require.
 
 ``pipe_old_busy`` is high while a completion in L1 to L5 or a lookup in L2 to
-L5 has a stamp other than ``inv_count``. A lookup in L1 takes the current
-count and is never old.
+L5 is old. A completion is old from its grant if the walker marked it stale
+(``cpl_stale``), and any entry in L1 to L5 becomes old once its stamp differs
+from ``inv_count`` and stays old to L5, so a count that wraps back to the
+stamp does not make it current again. A lookup in L1 takes the current count
+and is never old.
 
 IOTLB
 -----
@@ -279,7 +282,7 @@ same cycle as a fill is not recorded.
 
 A scan step compares every way of its set at L2 as ``step_match`` asks. Bit 0
 compares the domain, bit 1 the PASID valid bit and PASID, and bit 2 the page
-above bit max(step order, entry size order). A step with no match bits clears
+bits max(step order, entry size order) and above. A step with no match bits clears
 every valid way of the set. A step kind of 4 or more takes a slot and does
 nothing.
 
@@ -439,8 +442,8 @@ from the registered ID. A beat that follows the line in the next cycle is
 therefore held by the fabric and cannot overwrite the R register before the
 line's last descriptor has been selected. Only the selected 128 bits, the ID
 and RRESP travel west, and they are registered again before the walker and
-``inv_seq``. A read answered with SLVERR or DECERR ends the walk as a
-translation fault and caches nothing. On a descriptor fetch it stops the
+``inv_seq``. A read answered with SLVERR or DECERR ends the walk with status
+3, reason 0x20, and caches nothing. On a descriptor fetch it stops the
 invalidation queue with an error status.
 
 AR requests come from the walker (walk, context and PASID-entry reads) and
@@ -1341,6 +1344,16 @@ failing test, and the reason is recorded with the change in this section.
      - ``signoff run --only bench,rtl`` on the new synthesized netlist: bench
        16 of 16, 13,057 of 13,078 registers proved equal, 1,525 of 1,525
        macro inputs, no difference in 64 random runs
+   * - Stale completions tracked to L5 by a flag, not by their stamp
+     - The 4-bit invalidation count wraps after 16 bumps. A walk completion
+       made stale by invalidations carried its miss's stamp, which after 16,
+       32 or 48 bumps equals the count again. ``pipe_old_busy`` then dropped
+       while the completion and the untranslated write behind it were still
+       in L1 to L5, and a wait could close its epoch and complete before that
+       write was retired. The walker now passes the completion's stale state
+       with it (``cpl_stale``), and each stage from L1 to L5 keeps an old flag
+       that stays set once its stamp has differed from the count.
+     - bench ``test=review_cases``, the stale-completion case
 
 Surviving mutants
 -----------------

@@ -128,7 +128,7 @@ proc local_leaf_drivers {cell distance spread} {
 # second driver of the same master on the same input net: the loads are cut at the median along the
 # net's longer side, the new driver takes the half further from the old one, and each driver stands
 # at the centre of its half. Rounds repeat, so that an input net that the new drivers load too much is
-# split in its turn.
+# split in its turn. A net with one load gets a buffer of its driver's master halfway instead.
 proc worst_clock_load_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
@@ -154,15 +154,33 @@ proc split_long_clock_nets {limit rounds} {
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
       set slew [worst_clock_load_slew $net]
       if {$slew <= $limit} continue
-      if {[llength [$net getITerms]] < 3} {
-        puts [format "CTS split: %s has one load at %.1f ps and is left as it is" [$net getName] $slew]
-        continue
-      }
       lappend over [list $net $slew]
     }
     foreach entry $over {
       lassign $entry net slew
       set inst [[$net getFirstOutput] getInst]
+      # A long wire to one load, such as a port net that repair buffered, gets a buffer halfway.
+      if {[llength [$net getITerms]] < 3} {
+        set load ""
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} { set load $iterm }
+        }
+        if {$load eq ""} { error "split_long_clock_nets: [$net getName] has no load pin" }
+        lassign [$load getAvgXY] found lx ly
+        lassign [$inst getLocation] dx dy
+        set middle [odb::dbInst_create $block [$inst getMaster] "clksplit_$index"]
+        set middle_net [odb::dbNet_create $block "clksplit_net_$index"]
+        $middle_net setSigType CLOCK
+        [$middle findITerm A] connect $net
+        [$middle findITerm Y] connect $middle_net
+        $load disconnect
+        $load connect $middle_net
+        $middle setLocation [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}]
+        $middle setPlacementStatus PLACED
+        puts [format "CTS split round %d: %s at %.1f ps to one load, clksplit_%d halfway" $round [$net getName] $slew $index]
+        incr index
+        continue
+      }
       lassign [$inst getLocation] dx dy
       set loads {}
       set xs {}

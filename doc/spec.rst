@@ -1353,7 +1353,10 @@ failing test, and the reason is recorded with the change in this section.
        write was retired. The walker now passes the completion's stale state
        with it (``cpl_stale``), and each stage from L1 to L5 keeps an old flag
        that stays set once its stamp has differed from the count.
-     - bench ``test=review_cases``, the stale-completion case
+     - bench ``test=review_cases +case=9``: with the RTL before the change
+       its rounds of 16, 32 and 48 bumps fail (12 mismatches) and its 14- and
+       18-bump rounds pass; with the change every round passes, at
+       ``WALK_CONTEXTS`` 6 and 12
 
 Surviving mutants
 -----------------

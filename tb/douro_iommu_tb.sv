@@ -472,6 +472,7 @@ module douro_iommu_tb;
   int          retire_latency_max = 20;
   int          device_write_percent = 0;
   int          epoch_advances = 0;
+  longint      epoch_advance_cycle = -1;
   logic [1:0]  epoch_seen;
   bit          epoch_seen_valid = 0;
   longint      device_writes = 0;
@@ -533,6 +534,7 @@ module douro_iommu_tb;
             model::report_error($sformatf("epoch %0d reopened with %0d writes unretired", rp_wr_epoch, leftover));
         end
         epoch_advances++;
+        epoch_advance_cycle = model::cycle_now;
         if (epoch_advances > model::waits_submitted)
           model::report_error($sformatf("epoch advanced %0d times for %0d waits", epoch_advances, model::waits_submitted));
       end
@@ -3509,6 +3511,142 @@ module douro_iommu_tb;
     end
   endtask
 
+  // Case 9: a walk is held on its leaf read while software moves the page and queues cache invalidations
+  // and a wait. Every type 1 or 2 descriptor bumps the 4-bit invalidation count twice, so after 8, 16 or 24
+  // of them the count reads the walk's stamp again. The completions of that stale walk, a read and a write
+  // joined to it, must still keep the wait from closing the epoch until they have left, and the write's
+  // retire, which the root port holds, must come before the wait's status write. Counts of 7 and 9 leave the
+  // count elsewhere and are the controls.
+  task automatic stale_completion_round(int descriptors);
+    int        index = model::add_device(16'h7200 + 16'(descriptors * 8), 1, 0, 16'h0720 + 16'(descriptors));
+    bit [35:0] page = 36'h0_0d80_0000 + 36'(descriptors) * 36'h4_0000 + 36'h0123;
+    string     label = $sformatf("case 9 (%0d descriptors, %0d bumps)", descriptors, 2 * descriptors);
+    device_t   d;
+    bit [41:0] leaf_line;
+    bit [23:0] read_tag;
+    bit [23:0] write_tag;
+    bit [23:0] tags[$];
+    string     kinds[2] = '{"read", "write"};
+    bit [1:0]  epoch_before;
+    int        wait_index;
+    int        wait_number;
+    int        advances_before;
+    longint    leaf_sent;
+    longint    retire_cycle;
+    longint    waited;
+    bit [31:0] head;
+
+    model::map_device(index, page, 1);
+    d = model::devices[index];
+    settle();
+    drain_writes();
+    flush_all();
+    fabric.read_latency_min = 2;
+    fabric.read_latency_max = 2;
+
+    // retires held by the root port
+    retire_latency_min = 1_000_000;
+    retire_latency_max = 1_000_000;
+
+    // read miss waits on its leaf line, taken as at AR
+    leaf_line = line_of(model::device_leaf(index, page, 0));
+    forget_line(leaf_line);
+    fabric.hold_until[leaf_line] = NEVER;
+    fabric.capture_on_address = 1;
+    read_tag = send_tracked(d.rid, 0, 0, page, ACC_READ);
+    wait_line_requests(leaf_line, 1, 2000);
+    if (!line_requests.exists(leaf_line))
+      fail_now($sformatf("%s: the walk never read its leaf line", label));
+    leaf_sent = model::cycle_now;
+
+    // write joins the walk
+    write_tag = send_tracked(d.rid, 0, 0, page, ACC_WRITE);
+    while (!outstanding.exists(write_tag) && model::cycle_now < leaf_sent + 100)
+      @(posedge core_clk);
+    wait_cycles(12);
+    fabric.capture_on_address = 0;
+    if (!outstanding.exists(write_tag))
+      fail_now($sformatf("%s: the write was never accepted", label));
+
+    // page moved, then invalidated
+    model::mem_begin_change();
+    model::change_word(model::device_leaf(index, page, 0), 1);
+    epoch_before = rp_wr_epoch;
+    advances_before = epoch_advances;
+    wait_number = model::waits_submitted;
+    void'(model::submit(model::desc_iotlb(1, d.domain, 0, 0, 0, 0)));
+    for (int k = 1; k < descriptors; k++)
+      if (k % 2 == 1)
+        void'(model::submit(model::desc_iotlb(0, 0, 0, 0, 0, 0)));
+      else
+        void'(model::submit(model::desc_context(0, 0)));
+    wait_index = model::iq_tail;
+    void'(model::submit_wait());
+    ring();
+
+    // wait held by the stale walk
+    waited = model::cycle_now;
+    do begin
+      reg_read(REG_IQ_HEAD, head);
+    end while (head[15:0] != wait_index && model::cycle_now < waited + 6000);
+    if (head[15:0] != wait_index)
+      fail_now($sformatf("%s: IQ_HEAD reads %0d, expected the wait's index %0d with its stale walk held", label, head[15:0],
+                         wait_index));
+    wait_cycles(100);
+    if (line_requests[leaf_line] != 1)
+      model::report_error($sformatf("%s: leaf line read %0d times, the write did not join the read's walk", label,
+                                    line_requests[leaf_line]));
+    if (model::waits_done > wait_number || rp_wr_epoch != epoch_before)
+      model::report_error($sformatf("%s: epoch %0d to %0d and %0d of %0d waits done while the stale walk is held", label,
+                                    epoch_before, rp_wr_epoch, model::waits_done, wait_number + 1));
+
+    // both answered in the closing epoch
+    fabric.hold_until.delete(leaf_line);
+    tags.push_back(read_tag);
+    tags.push_back(write_tag);
+    wait_for_tags(tags);
+    foreach (tags[i])
+      if (answers[tags[i]].rsp[42:40] != ST_SUCCESS)
+        model::report_error($sformatf("%s: tag %06h answered %s", label, tags[i], model::describe_rsp(answers[tags[i]].rsp)));
+      else if (answers[tags[i]].rsp[86:85] != epoch_before)
+        model::report_error($sformatf("%s: %s %06h answered at %0d in epoch %0d, the wait closes epoch %0d (closed at %0d)", label,
+                                      kinds[i], tags[i], answers[tags[i]].cycle, answers[tags[i]].rsp[86:85],
+                                      epoch_before, epoch_advance_cycle));
+
+    // no status write before the retire
+    wait_cycles(150);
+    if (model::waits_done > wait_number)
+      model::report_error($sformatf("%s: wait status write at %0d while the write answered at %0d is not retired", label,
+                                    model::waits[wait_number].done_cycle, answers[write_tag].cycle));
+    if (epoch_advances != advances_before + 1)
+      model::report_error($sformatf("%s: %0d epoch closes after both responses, expected one", label,
+                                    epoch_advances - advances_before));
+
+    // retire, then the status write
+    foreach (retire_queue[i])
+      retire_queue[i].due = model::cycle_now;
+    retire_latency_min = 2;
+    retire_latency_max = 20;
+    while (retire_queue.size() > 0)
+      @(posedge core_clk);
+    retire_cycle = model::cycle_now;
+    wait_for_waits();
+    if (model::waits[wait_number].done_cycle <= retire_cycle)
+      model::report_error($sformatf("%s: wait status write at %0d, the write was retired at %0d", label,
+                                    model::waits[wait_number].done_cycle, retire_cycle));
+    $display("%s: leaf held %0d cycles, read and write answered at +%0d +%0d, epoch closed at +%0d, retire at +%0d, status write at +%0d",
+             label, line_returns[leaf_line][0] - leaf_sent, answers[read_tag].cycle - leaf_sent, answers[write_tag].cycle - leaf_sent,
+             epoch_advance_cycle - leaf_sent, retire_cycle - leaf_sent, model::waits[wait_number].done_cycle - leaf_sent);
+
+    // new request sees the moved page
+    tags.delete();
+    tags.push_back(send_tracked(d.rid, 0, 0, page, ACC_WRITE));
+    settle();
+    expect_current(tags[0], label);
+    fabric.read_latency_min = 3;
+    fabric.read_latency_max = 8;
+  endtask
+
   task automatic test_review_cases();
     int only = -1;
     void'($value$plusargs("case=%d", only));
@@ -3559,6 +3697,13 @@ module douro_iommu_tb;
       case_begin("descriptor queue stop after an error");
       case_fetch_stop();
       case_end("descriptor queue stop");
+    end
+    if (only < 0 || only == 9) begin
+      int counts[5] = '{8, 16, 24, 7, 9};
+      case_begin("case 9: a stale completion holds the wait after the invalidation count wraps");
+      foreach (counts[i])
+        stale_completion_round(counts[i]);
+      case_end("case 9");
     end
     if (only < 0 || only == 4) begin
       case_begin("case 4: a reset of one domain during a register access");

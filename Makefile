@@ -101,6 +101,9 @@ gds: final
 # The command's own checks in both modes at every corner, then the project's scripts for what it
 # doesn't measure. Every step runs even when an earlier one fails; make fails if any did.
 # A0's and B0's runs go side by side, seven jobs each.
+# Each script's output is kept in a log of its own in the folder beside the command's, named as it
+# with _checks, and shown when the script ends. The command refuses an --out folder that holds files
+# it did not write, so the logs stay out of it.
 SIGNOFF_OUT = $(BUILD)/signoff/douro_iommu
 SIGNOFF_JOBS = 7
 
@@ -110,12 +113,14 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 -k a0-signoff b0-signoff
 
 a0-signoff: gds
-	@failed=0; \
+	@failed=0; logs=$(SIGNOFF_OUT)_checks; rm -rf $$logs; mkdir -p $$logs; \
+	logged() { log=$$logs/$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; cat $$log; return $$status; }; \
 	signoff run signoff/douro_iommu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed=1; \
-	checks/scan_shift/run.sh $(RESULTS)/6_final.v || failed=1; \
-	checks/xprop/run.sh || failed=1; \
-	python3 checks/reset_use/check.py || failed=1; \
-	checks/timing_targets.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed=1; \
+	logged scan_shift env SCAN_SHIFT_WORK=$$logs/scan_shift checks/scan_shift/run.sh $(RESULTS)/6_final.v || failed=1; \
+	logged xprop checks/xprop/run.sh || failed=1; \
+	logged reset_use python3 checks/reset_use/check.py || failed=1; \
+	logged timing_targets checks/timing_targets.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed=1; \
+	logged clock_slew checks/clock_slew.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics $$logs/clock_slew || failed=1; \
 	exit $$failed
 
 # CI FLOW

@@ -52,15 +52,22 @@ b0-gds: b0
 		"$(B0_ORFS) do-gds"
 
 # SIGN-OFF
-# The command with B0's configuration, then the scope of the change against A0 and the targets that
-# the command doesn't measure.
+# The command with B0's configuration, then the project's scripts on B0's database and netlist with
+# B0's constraints: the scope of the change against A0, scan shift, and the targets and clock slew
+# that the command doesn't measure. The four-state simulation and the reset check read the RTL,
+# which B0 shares with A0, so they run in A0's sign-off only. The logs go beside the command's
+# folder, as A0's do.
 B0_SIGNOFF_OUT = $(BUILD)/signoff/douro_iommu_b0
 
 b0-signoff: b0-gds
-	@failed=0; \
+	@failed=0; logs=$(B0_SIGNOFF_OUT)_checks; rm -rf $$logs; mkdir -p $$logs; \
+	logged() { log=$$logs/$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; cat $$log; return $$status; }; \
 	signoff run signoff/douro_iommu_b0.toml -j $(SIGNOFF_JOBS) --out $(B0_SIGNOFF_OUT) || failed=1; \
-	checks/b0_scope.sh $(RESULTS)/6_final.odb $(B0_RESULTS)/6_final.odb || failed=1; \
-	TARGETS_SDC=$(CURDIR)/flow/sdc/douro_iommu_b0.sdc TARGETS_HOLD_PCT=8 \
-	TARGETS_HOLD_NAMES='(^|/)(hold|eco_hold_|b0_hold_)[0-9]+$$' \
-	checks/timing_targets.sh $(B0_RESULTS)/6_final.odb $(B0_SIGNOFF_OUT)/parasitics/SS.spef || failed=1; \
+	logged b0_scope checks/b0_scope.sh $(RESULTS)/6_final.odb $(B0_RESULTS)/6_final.odb || failed=1; \
+	logged scan_shift env SCAN_SHIFT_WORK=$$logs/scan_shift checks/scan_shift/run.sh $(B0_RESULTS)/6_final.v || failed=1; \
+	logged timing_targets env TARGETS_SDC=$(CURDIR)/flow/sdc/douro_iommu_b0.sdc TARGETS_HOLD_PCT=8 \
+	  TARGETS_HOLD_NAMES='(^|/)(hold|eco_hold_|b0_hold_)[0-9]+$$' \
+	  checks/timing_targets.sh $(B0_RESULTS)/6_final.odb $(B0_SIGNOFF_OUT)/parasitics/SS.spef || failed=1; \
+	logged clock_slew env CLOCK_SLEW_SDC=$(CURDIR)/flow/sdc/douro_iommu_b0.sdc \
+	  checks/clock_slew.sh $(B0_RESULTS)/6_final.odb $(B0_SIGNOFF_OUT)/parasitics $$logs/clock_slew || failed=1; \
 	exit $$failed

@@ -24,7 +24,8 @@ for file in "$kit_ram" sim/models/fakeram7_64x256.v sim/models/fakeram7_128x64.v
   [ -f "$file" ] || fail "missing $file"
 done
 
-work=build/checks/scan_shift/$(basename "$netlist" .v)
+# A0's and B0's final netlists share a name, so sign-off gives each run a folder of its own.
+work=${SCAN_SHIFT_WORK:-build/checks/scan_shift/$(basename "$netlist" .v)}
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -12,5 +12,11 @@ design:
 | `b0_scope_b0_bad.def` | `checks/selftest.sh` | an ECO of it over every scope limit, which must fail |
 | `checks/timing_targets_skewed.def` | `checks/selftest.sh` | a small placement on which `checks/timing_targets.sh` must fail |
 | `unmatched_port.sdc` | `make test-ci-checks` | a constraint that matches no port, which the CI checks must reject |
+| `checks/clock_slew_long_net.def`, `.spef` | `checks/selftest.sh` | a clock net across the 252 um placement to a flop, on which `checks/clock_slew.sh` must fail at every corner |
+| `checks/clock_slew_short_nets.def`, `.spef` | `checks/selftest.sh` | a small tree with short nets, on which it must pass |
+| `checks/clock_slew_unannotated.spef` | `checks/selftest.sh` | parasitics that leave a clock net out, which it must reject |
+| `checks/clock_slew_tree.sdc` | `checks/selftest.sh` | the clock of both clock-slew placements |
 
-The other files under `checks/` are the bad inputs of the other own checks.
+The SPEF files are hand-written parasitics of those few nets, not extracted from any layout.
+
+The other files under `checks/` are the inputs of the other own checks.

@@ -128,7 +128,8 @@ proc local_leaf_drivers {cell distance spread} {
 # second driver of the same master on the same input net: the loads are cut at the median along the
 # net's longer side, the new driver takes the half further from the old one, and each driver stands
 # at the centre of its half. Rounds repeat, so that an input net that the new drivers load too much is
-# split in its turn. A net with one load gets a buffer of its driver's master halfway instead.
+# split in its turn. A net with one load gets a buffer of its driver's master halfway instead, and a
+# net driven by a clock gate gets the kit's strongest gate (ICGx8DC, same pins).
 proc worst_clock_load_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
@@ -148,12 +149,28 @@ proc split_long_clock_nets {limit rounds} {
     # Slews on the changed nets are found only by a timing update.
     sta::worst_slack_cmd max
     set over {}
+    set upsized {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      if {$driver eq "NULL"} continue
+      set driver_master [[$driver getInst] getMaster]
+      set gated [string match ICG* [$driver_master getName]]
+      if {!$gated && ![string match BUF* [$driver_master getName]]} continue
       set slew [worst_clock_load_slew $net]
       if {$slew <= $limit} continue
+      # A clock gate that is too weak for its net becomes the strongest gate of its flavour.
+      if {$gated} {
+        if {[$driver_master getName] eq "ICGx8DC_ASAP7_75t_SL"} {
+          puts [format "CTS split: %s at %.1f ps is driven by the strongest gate and is left" [$net getName] $slew]
+          continue
+        }
+        [$driver getInst] swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+        puts [format "CTS split round %d: %s at %.1f ps, gate %s to ICGx8DC_ASAP7_75t_SL" \
+          $round [$net getName] $slew [[$driver getInst] getName]]
+        lappend upsized $net
+        continue
+      }
       lappend over [list $net $slew]
     }
     foreach entry $over {
@@ -231,8 +248,8 @@ proc split_long_clock_nets {limit rounds} {
         $round [$net getName] $slew [llength $far] [llength $loads] $index]
       incr index
     }
-    puts "CTS split round $round: [llength $over] clock nets over $limit ps"
-    if {[llength $over] == 0} break
+    puts "CTS split round $round: [llength $over] clock nets over $limit ps split, [llength $upsized] gates upsized"
+    if {[llength $over] + [llength $upsized] == 0} break
     detailed_placement
   }
   estimate_parasitics -placement

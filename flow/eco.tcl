@@ -238,6 +238,8 @@ detailed_placement
 set_routing_layers -clock M4-M7
 global_route -start_incremental
 split_routed_clock_nets 50
+# The resizer stops on nets changed through the database (EST-0104) until the wires are read again.
+annotate $::env(OBJECTS_DIR)/5_4_eco_split.spef
 split_slow_clock_leaves 55 20 BUFx12_ASAP7_75t_SL
 # 100 ps leaves room for B0's 110 ps limit.
 buffer_slow_outputs 100 40 BUFx6f_ASAP7_75t_L

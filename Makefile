@@ -92,24 +92,24 @@ endif
 # HOLD ON THE ROUTED ECO
 # The ECO stage's clock split changes the tree's arrivals after its hold repair has been judged, and
 # in full-13 its routed result read hold at -30.3 ps (l3_result[21]/SI). B0's round script then runs
-# once in each mode with A0's constraints on the ECO's result: slew and hold repair with the clock
-# nets kept, and only the nets it changes routed again. The ECO's own result is kept as
-# 5_4_eco_result.odb, so that this stage starts from it when only its own inputs change.
+# with A0's constraints in func mode on the ECO's result: slew and hold repair with the clock nets
+# kept, and only the nets it changes routed again. A shift round after it in full-13 found nothing
+# to repair (hold +5.1 ps at the fast corner, no slew violation) and then stopped in repair_design
+# on a net without complete global routes (RSZ-0074), so shift mode is left to the sign-off's
+# reading. The ECO's own result is kept as 5_4_eco_result.odb, so that this stage starts from it
+# when only its own inputs change.
 OBJECTS = $(BUILD)/objects/asap7/douro_iommu/base
 ECO_HOLD_INPUTS = eco/b0.tcl eco/b0_procs.tcl flow/sdc/douro_iommu.sdc
 ECO_HOLD_ROUND = $$ORFS_MAKE $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0.tcl \
 	B0_SDC=$(CURDIR)/flow/sdc/douro_iommu.sdc B0_ROUTE=touched
 
 eco_hold: eco
-	$(STAGE) eco_hold "$(ECO_HOLD_INPUTS)" $(RESULTS)/5_8_eco_hold_shift.odb \
+	$(STAGE) eco_hold "$(ECO_HOLD_INPUTS)" $(RESULTS)/5_8_eco_hold_func.odb \
 		"{ [ -f $(RESULTS)/5_4_eco_result.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_result.odb; } && \
 		 $(ECO_HOLD_ROUND) RUN_LOG_NAME_STEM=5_8_eco_hold_func B0_MODE=func \
 		   B0_INPUT=$(RESULTS)/5_4_eco_result.odb B0_SPEF=$(OBJECTS)/5_4_eco_routed.spef \
 		   B0_OUTPUT=5_8_eco_hold_func.odb B0_OUTPUT_SPEF=$(OBJECTS)/5_8_eco_hold_func.spef && \
-		 $(ECO_HOLD_ROUND) RUN_LOG_NAME_STEM=5_8_eco_hold_shift B0_MODE=shift \
-		   B0_INPUT=$(RESULTS)/5_8_eco_hold_func.odb B0_SPEF=$(OBJECTS)/5_8_eco_hold_func.spef \
-		   B0_OUTPUT=5_8_eco_hold_shift.odb B0_OUTPUT_SPEF=$(OBJECTS)/5_8_eco_hold_shift.spef && \
-		 cp $(RESULTS)/5_8_eco_hold_shift.odb $(RESULTS)/5_route.odb"
+		 cp $(RESULTS)/5_8_eco_hold_func.odb $(RESULTS)/5_route.odb"
 
 final: eco_hold
 	$(STAGE) final "$(FINAL_INPUTS)" $(RESULTS)/6_final.odb \

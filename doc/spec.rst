@@ -1004,14 +1004,22 @@ builder drives it straight to the root of the tree in the middle of the sinks,
 where it splits into a register tree and a tree of the clock gates. Each gate
 drives a small tree of its own, and the gates are clustered by eight within
 80 um so that the gate tree has no long wires. Clock buffers are SLVT
-``BUFx12`` with a ``BUFx16f`` root, and clock nets are routed on M5 to M7.
-``cfg_clk`` has its own small tree.
+``BUFx12`` with a ``BUFx16f`` root, and the global router keeps clock nets on
+M4 to M7. ``cfg_clk`` has its own small tree.
 
 The SRAM clock pins are left off the tree during CTS, because the tree builder
 would put them on a macro tree of their own. Each SRAM then gets a buffer of
 its own beside its clock pin, fed two levels above the nearest leaf buffers,
 so that its clock arrives about one buffer before the registers that drive its
 inputs (see Hold buffers below).
+
+Every pin of the clock network is held to the 60 ps clock transition at every
+corner, the inputs of the tree's own buffers included. After the tree is built,
+a clock net whose worst load reads over 45 ps at SS on the placement estimate
+gets a second driver for the far half of its loads, a long net with one load
+gets a buffer halfway, and a gate too weak for its net becomes ``ICGx8DC``. The
+routed wires read slower than that estimate, so the ECO on the routed database
+splits the clock nets that still read over 50 ps.
 
 After the tree is built, the leaf drivers that are early against the 90th
 percentile of the leaves at the slow corner get delay buffers at their inputs.

@@ -168,12 +168,19 @@ whole block.
   `doc/integration.rst`'s latency and clock-to-output tables (full-07 and
   b0-06 figures) and `runs/signoff.csv` (full-10's record) are not yet
   rebuilt from full-12; `make views` and `make views-b0` write them.
-- The split of long clock nets is written twice: `flow/cts_balance.tcl`
-  (the flow, both drivers at the centres of their halves, up to three
-  rounds) and `scripts/clock_split_estimate.tcl` (a report, new driver only,
-  one round). The flow's comment quotes the report's figures on full-12's
-  first start (`runs/full-12.rst`); joining the two changes the tree stage's
-  inputs and reruns A0 from there.
+- The split of long clock nets is written three times:
+  `flow/cts_balance.tcl` (the tree stage, on the placement estimate, in
+  rounds), `flow/eco.tcl` (the ECO stage, on the routed wires, one round,
+  the first driver left in place) and `scripts/clock_split_estimate.tcl` (a
+  report). Joining them changes the tree stage's inputs and reruns A0 from
+  there.
+- A0's hold stage runs B0's round script (`eco/b0.tcl`) with A0's
+  constraints, so A0's netlist holds hold buffers named `b0_hold_*`, and
+  A0's own target script counts them. It runs in func mode only: a shift
+  round after it stopped in the resizer (RSZ-0074) on a net whose global
+  routes the touched-only routing had left incomplete, after finding nothing
+  to repair. The ECO stage only reports hold after its own routing, and the
+  hold stage repairs it.
 - Far-placed ECO cells: 197 of b0-07's new cells stand more than 5 um from
   where repair put them, most of them moved out of a macro on purpose
   (`runs/b0-07/placed_far.csv`). A0's free area near every flop
@@ -196,6 +203,15 @@ whole block.
   `eco/b0_choose.tcl` and `eco/b0_swap.tcl`; moving that into
   `eco/b0_procs.tcl` reruns the whole B0 stage (91 minutes), which did not
   fit after b0-06.
+- The bench's general epoch check accepts the current, previous or next
+  epoch on every response, and its status-write order check counts each
+  write in the epoch that its own response carries, so a write counted in
+  too new an epoch looks drained. Only review case 9 of `test=review_cases`
+  checks a write's epoch against the known close. `model/pipeline.m` counts
+  invalidations without wrapping, so the model cannot show a stamp that
+  wraps. Sign-off's bench runs `WALK_CONTEXTS` 6 only; case 9 was also run
+  at 12 on a copy of the RTL with the parameter changed, outside the
+  project's scripts.
 - CI time depends on the CI machine: 810 s at 1bbcefa, within the aim of
   20 minutes, but 1,788 s at eb0ae97 with the same flow stages.
 - `make signoff` from a clean checkout took 4 h 5 min in full-11 (3 h 56

@@ -1,0 +1,64 @@
+b0-08: B0 on full-13's A0, with a 12 ps setup margin in the swap choice
+========================================================================
+
+B0's ECO of ``eco/`` at a37b532 (b0-07's steps; the swap choice goes on to
+12 ps of setup slack instead of stopping at 0) on full-13's A0
+(``runs/full-13.rst``), run alone with ``make b0-gds`` from 06:03 to 07:42
+(5,931 s), router at 14 threads. Its sign-off and own scripts ran inside
+``make signoff`` (below).
+
+Cause and change
+----------------
+
+b0-07 missed setup at SS by 1.7 ps on the output path to
+``rp_ats_inv_data[94]``, which the swap choice's own timing read at +5.2 ps:
+sign-off's extraction read that path 6.9 ps slower than the ECO's SPEF, and
+the choice stopped at its 5 ps repair margin. The rounds now go on until the
+worst slack in the session's timing is 12 ps or a round gains nothing.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - b0-08
+     - b0-07
+   * - func round
+     - 958 slew violations before (A0's setup at SS +5.7 ps, hold at FF
+       -0.5 ps with 10 ps uncertainty); 2,303 added, 272 resized; 183 moved
+       clear of a macro, 182 placed more than 5 um from repair's point;
+       legalized: setup at SS -27.6 ps, hold FF +5.0; every signal net
+       routed again: setup at SS -104.0 ps, hold FF +2.4 ps, 98 slew
+       violations
+     - 354 slew violations before; 1,828 added, 192 resized; routed: setup
+       -81.6 ps, 85 slew violations
+   * - shift round
+     - 326 added, 17 resized; 45 placed far; 608 nets routed with the other
+       wires kept: 51 slew violations, hold FF +4.5
+     - 304 added, 19 resized; 30 slew violations
+   * - post-route func step
+     - 51 slew violations on the routed wires, hold FF -5.2 ps; 279 added
+       (61 placed far); 543 nets routed again
+     - 175 added; setup -62.3 ps
+   * - post-route shift step
+     - 15 added; 0 slew violations
+     - 7 added
+   * - setup step
+     - no stacked buffer on the paths that miss setup; hold repair added 8
+       cells; setup at SS -73.4 ps
+     - -62.5 ps
+   * - swap choice and swap
+     - setup rounds -73.4, then +12.0 ps; no slew driver swapped; 144
+       cells swapped; setup at SS +12.0 ps, hold SS +16.4, FF +4.5; 0 slew
+       violations in the step's own timing
+     - +5.2 ps; 54 swapped
+   * - against A0
+     - 2,931 added, 408 resized, 99 moved, 0 removed: 3,339 of A0's 100,007
+       cells (3.34%), largest move 2.160 um (``place31946``)
+     - 2,578 of 93,442 (2.76%), 3.078 um
+
+A0 of full-13 came to B0 with 958 slew violations against 110 ps (b0-07:
+354), about as many new cells and 2,931 additions in all. The touched share
+(3.34%) is still under the 4% of B0's scope.

@@ -62,3 +62,40 @@ Steps
 A0 of full-13 came to B0 with 958 slew violations against 110 ps (b0-07:
 354), about as many new cells and 2,931 additions in all. The touched share
 (3.34%) is still under the 4% of B0's scope.
+
+Sign-off
+--------
+
+``signoff run signoff/douro_iommu_b0.toml -j 7`` inside ``make signoff``
+(commit b90039c), 07:42 to 08:23 beside A0's: **SIGNOFF FAIL
+douro_iommu_b0 (not signed off): 28 passed; failed: slack, record; not
+applicable: antenna, rebuilt, levels, faults**.
+
+- ``slack``: 42 of 43 items. Every timing item passes; the one failure is
+  the pending row of b0-07's miss ("nothing fails under the pending row
+  douro_iommu_b0:slack: remove the row"), removed since (commit 665fd61).
+  Setup func SS / TT / FF +12.0 / +115.5 / +166.0 ps, shift +430.4 / +595.7
+  / +690.3 ps; hold SS / TT / FF +16.4 / +8.9 / +4.5 ps in both modes with
+  10 ps of uncertainty. The 12 ps margin held: the ECO's own timing and
+  sign-off agree at +12.0 ps on ``u_walker.start_slot[1]`` to
+  ``u_walker.gen_context[4].addr[9]``.
+- ``record``: cell area 13,606 um2 against 13,126 (within 263), touched
+  share 3.438% against 2.900% (within 0.058), wire length 929,991 um against
+  907,900 (within 18,200), all moved by the new A0.
+- ``electrical`` passes: no data pin and no input of the tree's buffers is
+  over 110 ps. Register clock-pin slew at TT 49.9 ps. IR drop 1.37%.
+  ``equiv``, ``frozen``, ``drc``, ``lvs``, ``routing`` pass.
+
+Own scripts in the same command (logs in
+``build/signoff/douro_iommu_b0_checks``):
+
+- scan shift on B0's final netlist: **PASS, all 16 chains** (the first
+  flush of a B0 netlist; 859 or 860 flops a chain and 135 in the last);
+- ``checks/b0_scope.sh``: largest move 2.160 um, touched 3.339%, none
+  removed pass; hold buffers 8.157% of cell area (14,465 buffers, 1,109.8
+  um2) against 8% **miss**;
+- ``checks/clock_slew.sh`` with B0's SDC and B0's sign-off wires: 79.0 /
+  75.9 / 75.9 ps at SS / TT / FF, **miss** (A0's tree, which B0 keeps);
+- ``checks/timing_targets.sh`` with B0's settings: skew 115.1 ps, insertion
+  493.6 ps, rp_ 27.1 and axi_ 30.5 ps, hold buffers 8.2% against 8% and
+  utilization 62.7% miss; cfg_ 11.7 ps and SLVT 6.3% pass.

@@ -96,7 +96,7 @@ A0 stages
 
 Two effects of the 45 ps split show in the table. The split made many
 leaves earlier, the leaf balancer then added 2,080 buffers at the tree stage
-and 1,232 more on the global routes (full-12: 655 and 27), and each round
+and 1,232 more on the global routes (full-12: 655 at the tree stage), and each round
 loaded the nets above and made the latest leaves later: the latest leaf on
 the routes went from 470.9 to 492.3 ps. The clock port's net, buffered by
 placement repair, now runs through four BUFx6f before the root buffer.
@@ -153,3 +153,98 @@ gate sizing; a split on the routed wires) and stands in
 ``signoff/pending``. What would address the causes: a clock wire model at
 the tree stage that matches the routed clock nets, a split of gated nets
 (a second gate), and rounds of the routed split with routing between them.
+
+.. image:: full-13/routed_clock.png
+   :width: 700
+
+The routed A0 block of full-13 with each clock net drawn as straight lines
+from its driver to its loads (``make image IMAGE_STAGE=6_final
+IMAGE_CLOCK=1``). ``full-13/clock_slew_SS.csv`` holds the check's list of
+the 20 worst clock-network pins at SS with sign-off's wires (its output,
+unedited).
+
+A0 sign-off
+-----------
+
+``make signoff`` at commit b90039c (A0 and B0 built and kept by content),
+07:42 to 08:23, A0's and B0's runs side by side at 7 jobs each:
+**SIGNOFF FAIL douro_iommu (not signed off): 28 passed; failed: record;
+not applicable: frozen, antenna, rebuilt, levels, faults**. ``record``
+failed on two of 22 figures, which the new tree moved from the figures
+recorded in full-10: cell area 13,269 um2 against 12,848 (within 257) and
+wire length 927,729 um against 906,950 (within 18,100).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-13
+     - full-12
+   * - Setup func SS / TT / FF (ps)
+     - +5.7 / +108.5 / +162.3
+     - +5.6 / +106.5 / +154.0
+   * - Setup shift SS / TT / FF (ps)
+     - +431.0 / +596.6 / +691.2
+     - +450.3 / +606.9 / +694.8
+   * - Hold SS / TT / FF, both modes (ps)
+     - +16.5 / +9.7 / +4.5
+     - +16.9 / +14.2 / +7.5
+   * - Register clock-pin slew at TT (60 ps)
+     - 48.3 ps
+     - 47.4 ps
+   * - Sign-off's clock skew; port-register window (50 ps)
+     - 79.5 ps; 46.6 ps
+     - 46.2 ps; 26.5 ps
+   * - IR drop, worst rail (2%)
+     - 1.37%
+     - 1.69%
+   * - Router violations, DRC, LVS
+     - 0; pass; pass
+     - 0; pass; pass
+   * - Placed cells, cell area
+     - 99,996; 13,269.3 um2
+     - 93,431; 12,654.0 um2
+
+Worst setup at SS in func mode: ``u_lookup_pipe.l4_req[45]`` to
+``u_walker.gen_context[0].state[1]`` (+5.7 ps). Worst hold at FF, both
+modes: ``u_walker.ctxf_entry[26]`` to ``u_lookup_pipe.l3_result[21]``
+(+4.5 ps), the path that the hold stage mended
+(``scripts/worst_paths.py build/signoff/douro_iommu setup 1`` and ``hold 1``).
+
+Own scripts in the same command (logs in ``build/signoff/douro_iommu_checks``):
+scan shift PASS (16 chains), four-state simulation PASS, reset use PASS (169
+flop inputs), ``checks/clock_slew.sh`` FAIL (above), and
+``checks/timing_targets.sh`` with sign-off's ``SS.spef``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own target
+     - full-13
+     - full-12
+   * - Clock skew (80 ps)
+     - 114.8 ps, miss
+     - 63.0 ps, pass
+   * - Insertion delay (350 ps)
+     - 495.5 ps, miss
+     - 429.8 ps, miss
+   * - Port-register windows rp_ / axi_ / cfg_ (25 ps)
+     - 28.3 / 30.4 / 11.8 ps, rp_ and axi_ miss
+     - 12.5 / 16.2 / 9.3 ps, pass
+   * - Hold buffers (6% of cell area)
+     - 8.0%, miss (13,939 hold buffers, 1,056.4 um2)
+     - 5.9%, pass
+   * - SLVT share (32%)
+     - 6.2%, pass
+     - 4.4%, pass
+   * - Utilization (60%)
+     - 61.9%, miss
+     - 60.5%, miss
+
+The clock work of this run bought a lower worst clock-network slew (80.8
+against 91.8 ps at SS) and cost skew, the port windows and the hold-buffer
+share, which full-12 met. The earliest register clock now arrives at 380.7
+ps (the context-cache SRAM) and the latest at 495.5 ps
+(``u_walker.probe_row[5]``). A tree stage that judged clock nets on wires
+like the routed ones would split the right nets once, without the balancing
+that followed; that is not tried here.

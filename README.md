@@ -9,75 +9,69 @@ invalidations to devices and write-ordering waits. It is one flat ASAP7 block
 at 1.0 GHz with 11 SRAM macros. Two revisions are kept: A0 on the base targets,
 and B0, an ECO on A0's routed database for tighter hold and data slew.
 
-<img src="runs/full-12/routed_clock.png" width="560" alt="Routed block of run full-12 with its clock nets drawn from driver to loads">
+<img src="runs/full-13/routed_clock.png" width="560" alt="Routed block of run full-13 with its clock nets drawn from driver to loads">
 
-The picture is the routed A0 block of run full-12, with each clock net drawn
+The picture is the routed A0 block of run full-13, with each clock net drawn
 as straight lines from its driver to its loads.
 
 **Version 1.0 was marked from commit 7a36180 (A0: flow 832e942; B0: `eco/`
-of ade5d23), with A0 signed off and B0 open on data slew. Since then run
-full-12 (commit 7058569) changed A0's clock tree and B0's placement of new
-cells; its figures below are the current state. No release has been marked
-from it yet.**
+of ade5d23), with A0 signed off and B0 open on data slew. Run full-13
+(`make signoff` from an empty build folder, flow 8a1c132, `eco/` of a37b532)
+is the current state. No release has been marked from it.**
 
-- A0, full-12 (`make signoff` at commit 7058569 with an empty build folder):
-  **SIGNOFF PASS** for `signoff/douro_iommu.toml` (29 checks). The tree
-  stage now splits every clock net whose load slew exceeds 85 ps on the
-  placement estimate between two drivers (`flow/cts_balance.tcl`), so that
-  no input of the tree's own buffers reads over 110 ps (91.8 ps at most,
-  against 140.1 ps in full-10); B0's scope freezes the tree, so this could
-  only be done in A0. With it
-  the own skew target (63.0 ps) and hold-buffer share (5.9%) pass; insertion
-  delay (429.8 ps) and utilization (60.5%) still miss (`signoff/pending`).
-- B0, b0-07 (`eco/` of 5cc1485 on full-12's A0, inside full-12): new cells
-  that repair puts over an SRAM are moved clear of it before legalization.
-  **Data slew now meets 110 ps at every corner and mode**, both on data pins
-  and at the inputs of A0's tree (b0-06: 2 data pins up to 120.9 ps and 22
-  to 24 leaf-buffer inputs up to 137.9 ps), and hold meets 10 ps of
-  uncertainty (+5.0 ps at FF). But **setup misses by 1.7 ps** at SS in func
-  mode on two output ports (`rp_ats_inv_data[94]`, `axi_wdata[13]`), which
-  the ECO's own timing read as met (+5.2 ps), so **B0 is not signed off**
-  (`signoff/pending`, `runs/b0-07.rst`). The ECO touched 2,578 of A0's
-  93,442 cells (2.76%: 2,317 added, 261 resized, 85 moved, none removed;
-  largest move 3.078 um).
-- Release 1.0 (commit 7a36180) was marked on the second ground the project
-  set for it: not both revisions passed, but every remaining miss had had at
-  least three different attempts and stood listed, and `signoff run
-  --release` was run on both configurations: A0 PASS (full-10), B0 FAIL on
-  `electrical` alone (b0-06). Its records are `runs/full-10.rst`,
-  `runs/b0-06.rst` and `runs/full-11.rst`.
+- RTL: a walk completion's stale state now rides with it from its grant to
+  L5, so a wait no longer closes its epoch while a stale completion and the
+  write behind it are in the pipeline after the 4-bit invalidation count
+  has wrapped (16, 32 or 48 bumps). Review case 9 of `test=review_cases`
+  fails on the RTL before the change and passes after it.
+- A0, full-13: every sign-off check but `record` passes; `record` failed
+  because the main figures moved from the recorded ones (cell area 13,269
+  um2 against 12,848, wire length 927,729 um against 906,950), and the run
+  with `--record` that renews them is given in `runs/full-13.rst`. Setup
+  +5.7 ps and hold +4.5 ps at the worst corners.
+- The clock network is held to 60 ps on every pin (the own script
+  `checks/clock_slew.sh`, at SS, TT and FF): **missed** after three
+  attempts, 80.8 ps at SS on the inputs of new clock drivers (full-12: 91.8
+  ps). The attempts cost the tree: own skew, port windows and hold-buffer
+  share, which passed in full-12, now miss (`signoff/pending`).
+- B0, b0-08: setup is met (+12.0 ps at SS, func), as are data slew and hold
+  with 10 ps of uncertainty; sign-off's `slack` failed only on the pending
+  row that b0-07's miss had left, now removed, and `record` as for A0. B0's
+  own scope check misses the 8% hold-buffer share (8.157%). Its netlist now
+  passes the scan shift simulation through all 16 chains.
 
 ## Targets and measured figures
 
-A0 figures are from full-12's sign-off (commit 7058569) and the own checks
-on its database; full-07 to full-11 (flow 832e942) gave the figures that
-`runs/full-12.rst` compares them with. B0 figures are from b0-07's sign-off (`eco/` of 5cc1485 on full-12's A0,
-inside full-12) and the own scripts on its database.
+A0 figures are from full-13's `make signoff` (flow 8a1c132) and the own
+scripts in it; B0 figures from b0-08 (`eco/` of a37b532 on full-13's A0)
+in the same command. Sign-off's figures are in each run's `report.json`; the
+records are `runs/full-13.rst` and `runs/b0-08.rst`.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
-| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | bench `test=workload`, A0 full-12, B0 b0-07 sign-off |
-| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | bench `test=workload`, A0 full-12, B0 b0-07 sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 72,806 at synthesis; 93,431 placed cells, 801 of them added by A0's ECO stage | 2,317 added by the B0 ECO | A0 full-12, B0 b0-07 |
-| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,424.9 um2) | unchanged (frozen check) | A0 full-12, B0 b0-07 sign-off |
-| Utilization | sized at 52% (own target 60%) | 60.5% routed (missed) | 61.1% | A0 full-12, B0 b0-07, own check |
-| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.6 ps, TT +106.5, FF +154.0; shift SS +450.3, TT +606.9, FF +694.8 | **missed**: func SS -1.7 ps (output ports `rp_ats_inv_data[94]`, `axi_wdata[13]`), TT +102.5, FF +153.7; shift SS +432.7, TT +598.0, FF +691.6 (b0-06: func SS +1.2) | A0 full-12, B0 b0-07 sign-off |
-| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +16.9 / +14.2 / +7.5 ps, both modes | met: +13.9 / +9.8 / +5.0 ps, both modes (full-12's A0 with 10 ps: +11.9 at SS, +2.5 at FF) | A0 full-12, B0 b0-07 sign-off |
-| Data slew | 150 ps / 110 ps | met at every corner (worst 141.8 ps at SS); no input of the tree's own buffers over 91.8 ps | met at every corner and mode (b0-06: 2 data pins up to 120.9 ps and 22 to 24 leaf clock-buffer inputs up to 137.9 ps) | A0 full-12, B0 b0-07 sign-off |
-| Clock-pin slew | 60 ps at TT | met (47.4 ps) | met (52.4 ps), frozen tree | A0 full-12, B0 b0-07 sign-off |
-| Clock skew | 80 ps | 63.0 ps (met) | 64.9 ps (met), frozen tree | A0 full-12, B0 b0-07, own check with sign-off SS parasitics |
-| Insertion delay | 350 ps | 429.8 ps (missed) | 431.6 ps (missed), frozen tree | A0 full-12, B0 b0-07, own check |
-| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 12.5, axi_ 16.2, cfg_ 9.3 ps; sign-off passes (26.5 ps) | own rp_ 12.9, axi_ 15.4, cfg_ 10.6 ps; sign-off passes | A0 full-12, B0 b0-07 |
-| Hold buffers | 6% / 8% of cell area | 5.9% (met) | 5.97% (met) | A0 full-12, B0 b0-07, own checks |
-| SLVT share | at most 32% of cells | 4.4% | 4.6% | A0 full-12, B0 b0-07, own check |
-| Static IR drop | 2% per rail | VDD 1.37%, VSS 1.69% | VDD 1.36%, VSS 1.68% | A0 full-12, B0 b0-07 sign-off |
-| Router violations, DRC, LVS | none | 0; DRC pass (258 rules); LVS pass | 0 (routing passes); DRC pass; LVS pass | A0 full-12, B0 b0-07 sign-off |
-| Equivalence | ECO result equals A0's netlist | | `equiv` passes; `frozen` (clock tree, logic, ports, pins, outline) passes | b0-07 sign-off |
-| Coverage | 90% lines and branches | pass (99.8% lines, 99.2% branches) | pass | A0 full-12, B0 b0-07 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | pass | pass | A0 full-12, B0 b0-07 sign-off |
-| ECO touched cells | B0: at most 4% of A0's | | 2,578 of 93,442 (2.76%): 2,317 added, 261 resized, 85 moved, 0 removed | b0-07, sign-off goals and `checks/b0_scope.sh` |
-| ECO largest move | B0: 5 um | | 3.078 um | b0-07, `checks/b0_scope.sh` |
-| Release bars | `signoff run --release` | pass in full-10 (full-12 not yet run with `--release`) | not run for b0-07 (b0-06: fail on `electrical` only) | full-10, b0-06 |
+| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | sign-off `bench`, full-13 and b0-08 |
+| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | sign-off `bench`, full-13 and b0-08 |
+| Cells | about 50,000 (ceiling 100,000 at synthesis) | 73,309 at synthesis; 99,996 placed cells | 102,927 placed cells (2,931 added) | full-13, b0-08 |
+| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,425 um2) | unchanged (frozen check) | full-13, b0-08 |
+| Utilization | sized at 52% (own target 60%) | 61.9% routed (missed) | 62.7% (missed) | own check |
+| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.7 ps, TT +108.5, FF +162.3; shift SS +431.0, TT +596.6, FF +691.2 | met: func SS +12.0 ps, TT +115.5, FF +166.0; shift SS +430.4, TT +595.7, FF +690.3 | sign-off `slack` |
+| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +16.5 / +9.7 / +4.5 ps, both modes | met: +16.4 / +8.9 / +4.5 ps, both modes | sign-off `slack` |
+| Data slew | 150 ps / 110 ps | met at every corner | met at every corner and mode | sign-off `electrical` |
+| Clock slew, register clock pins at TT | 60 ps | met (48.3 ps) | met (49.9 ps), frozen tree | sign-off `clocks` |
+| Clock slew, every clock-network pin at SS, TT and FF | 60 ps | **missed**: 80.8 / 77.6 / 77.5 ps, 11 / 6 / 6 pins over | **missed**: 79.0 / 75.9 / 75.9 ps, 10 / 6 / 5 pins over | `checks/clock_slew.sh` |
+| Clock skew | 80 ps | 114.8 ps (missed; sign-off's own figure 79.5 ps) | 115.1 ps (missed), frozen tree | own check with sign-off SS parasitics |
+| Insertion delay | 350 ps | 495.5 ps (missed) | 493.6 ps (missed) | own check |
+| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 28.3, axi_ 30.4 (missed), cfg_ 11.8 ps; sign-off passes (46.6 ps) | own rp_ 27.1, axi_ 30.5 (missed), cfg_ 11.7 ps; sign-off passes | own check, sign-off `clocks` |
+| Hold buffers | 6% / 8% of cell area | 8.0% (missed) | 8.2% (missed) | own checks |
+| SLVT share | at most 32% of cells | 6.2% | 6.3% | own check |
+| Static IR drop | 2% per rail | 1.37% worst rail | 1.37% worst rail | sign-off `ir` |
+| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | 0; DRC pass; LVS pass | sign-off |
+| Equivalence | ECO result equals A0's netlist | `equiv` and `rtl` pass | `equiv` passes; `frozen` (clock tree, logic, ports, pins, outline) passes | sign-off |
+| Scan shift | every chain | 16 chains pass | 16 chains pass | `checks/scan_shift/run.sh` |
+| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass | sign-off |
+| ECO touched cells | B0: at most 4% of A0's | | 3,339 of 100,007 (3.34%): 2,931 added, 408 resized, 99 moved, 0 removed | `checks/b0_scope.sh` |
+| ECO largest move | B0: 5 um | | 2.160 um | `checks/b0_scope.sh` |
+| Release bars | `signoff run --release` | not run for full-13 (pass in full-10) | not run for b0-08 | |
 
 ## Tools
 
@@ -134,7 +128,13 @@ per item and fails on a miss or on any missing input.
   port-register spread per interface, hold-buffer area, SLVT share and
   utilization, at the slow corner.
 - `checks/scan_shift/run.sh NETLIST`: traces every scan chain and shifts a
-  pattern through each in shift mode.
+  pattern through each in shift mode. `make signoff` runs it on A0's and on
+  B0's final netlist.
+- `checks/clock_slew.sh DATABASE PARASITICS_DIR [RECORD_DIR]`: the slew at
+  every pin of the clock network (every pin of a clock net, the clock ports)
+  at SS, TT and FF, each corner alone with its own Liberty and sign-off's
+  extracted wires, against the 60 ps clock limit. Sign-off's own clock check
+  reads register clock pins at TT only.
 - `checks/b0_scope.sh A0 B0`: the ECO's largest move (5 um), its share of
   touched cells (4%), removed cells and the hold-buffer share (8%).
 - `checks/selftest.sh`: runs each check on its bad inputs in `tests/cases/`
@@ -155,19 +155,22 @@ whole block.
 
 ## Open items and known weaknesses
 
-- A0's own targets: insertion delay 429.8 ps (350) and utilization 60.5%
-  (60) miss in full-12 after four attempts (`signoff/pending`, runs cts-01
-  to cts-03, full-06, hold-01, full-07, full-12); skew and the hold-buffer
-  share pass since full-12.
-- B0's setup: b0-07 misses by 1.7 ps at SS on two output ports, while the
-  ECO's own timing read +5.2 ps on the same database; the difference was not
-  examined. The first path runs through a B0 slew buffer in LVT
-  (`load_slew46572`). b0-05 missed by 14.7 ps and b0-06 met by 1.2 ps: the
-  margin of B0's setup after the ECO is thin in every run.
-- A0 changed after release 1.0 (full-12's tree), so the hand-off views,
+- Clock network slew (60 ps on every pin): missed in full-13 after three
+  attempts, and the attempts made the tree worse on other targets. The tree
+  stage splits on a placement estimate that reads routed clock nets up to
+  2.6 times too fast; the ECO's routed split is one round and its new
+  drivers load the nets above them; the gated net `_069852_` is behind the
+  kit's strongest gate. The many early leaves that the splits made took the
+  tree stage's leaf balancer from 655 to 2,080 buffers, with 1,232 more on
+  the global routes, and skew (114.8 ps), the rp_ and
+  axi_ port windows (28.3, 30.4 ps) and the hold-buffer share (8.0%), which
+  full-12 met, now miss, with insertion delay (495.5 ps) and utilization
+  (61.9%) (`signoff/pending`, `runs/full-13.rst`). B0's hold-buffer share
+  (8.157%) misses its scope limit of 8% for the same reason.
+- A0 changed after release 1.0, so the hand-off views,
   `doc/integration.rst`'s latency and clock-to-output tables (full-07 and
-  b0-06 figures) and `runs/signoff.csv` (full-10's record) are not yet
-  rebuilt from full-12; `make views` and `make views-b0` write them.
+  b0-06 figures) are not rebuilt from full-13; `make views` and
+  `make views-b0` write the views.
 - The split of long clock nets is written three times:
   `flow/cts_balance.tcl` (the tree stage, on the placement estimate, in
   rounds), `flow/eco.tcl` (the ECO stage, on the routed wires, one round,
@@ -180,11 +183,12 @@ whole block.
   round after it stopped in the resizer (RSZ-0074) on a net whose global
   routes the touched-only routing had left incomplete, after finding nothing
   to repair. The ECO stage only reports hold after its own routing, and the
-  hold stage repairs it.
-- Far-placed ECO cells: 197 of b0-07's new cells stand more than 5 um from
-  where repair put them, most of them moved out of a macro on purpose
-  (`runs/b0-07/placed_far.csv`). A0's free area near every flop
-  (`scripts/eco_room.tcl`) was measured on full-10's A0, not on full-12's.
+  hold stage repairs it. Shift-mode hold after the hold stage stands on
+  sign-off's reading (+4.5 ps at FF).
+- Far-placed ECO cells: 290 of b0-08's new cells stand more than 5 um from
+  where repair put them (b0-07: 197, `runs/b0-07/placed_far.csv`), most of
+  them moved out of a macro on purpose. A0's free area near every flop
+  (`scripts/eco_room.tcl`) was measured on full-10's A0, not on full-13's.
 - A0's ECO routes every signal net again from its guides (full-06), and so
   does B0's func round: with A0's other wires kept, the router stopped on
   DRT-1231 (b0-01, b0-04) or ended with 875 violations that 60 passes did not

@@ -330,3 +330,23 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations (routing passes), DRC and LVS pass; 0 pins over 110 ps
      - 2,317 added, 261 resized, 85 moved (2.76% of A0's 93,442 cells)
      - 12,925.1
+   * - full-13
+     - 8a1c132 (stale completions tracked to L5; clock nets split at 45 ps at the tree stage and over 50 ps on the routed wires in the ECO; hold stage after the ECO)
+     - ``make signoff`` (b90039c) from an empty build folder: A0 sign-off fails only ``record`` (figures moved); own targets: clock-network slew 80.8 ps (60), skew 114.8, rp_/axi_ windows 28.3/30.4, hold buffers 8.0%, insertion 495.5, utilization 61.9% miss
+     - +5.7 (A0 sign-off, func SS)
+     - 0.0
+     - +4.5 (A0 sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 99,996 placed (A0)
+     - 13,269.3 (A0)
+   * - b0-08
+     - eco/ of a37b532 (swap choice to a 12 ps margin) on full-13's A0
+     - B0 ECO to GDS alone (5,931 s), B0 sign-off: every timing item passes (stale pending row failed, removed), ``record`` moved; scan shift of B0's netlist passes; scope misses the 8% hold-buffer share (8.157%)
+     - +12.0 (sign-off, func SS)
+     - 0.0
+     - +4.5 (sign-off, FF, 10 ps uncertainty)
+     - 0
+     - 0 router violations, DRC and LVS pass; 0 data pins over 110 ps
+     - 2,931 added, 408 resized, 99 moved (3.34% of A0's 100,007 cells)
+     - 13,606.0

@@ -99,3 +99,12 @@ Own scripts in the same command (logs in
 - ``checks/timing_targets.sh`` with B0's settings: skew 115.1 ps, insertion
   493.6 ps, rp_ 27.1 and axi_ 30.5 ps, hold buffers 8.2% against 8% and
   utilization 62.7% miss; cfg_ 11.7 ps and SLVT 6.3% pass.
+
+``signoff run signoff/douro_iommu_b0.toml -j 7 --record --out
+build/signoff/record_b0`` at commit 665fd61 (the pending row removed),
+08:29 to 09:07, beside A0's: **SIGNOFF PASS douro_iommu_b0: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record**. It wrote B0's
+figures to ``runs/signoff.csv`` (cell area 13,606 um2, touched share
+3.438%, setup +12.031 ps, hold +4.514 ps). B0's own scope, clock-slew and
+target scripts miss as listed above, so B0 passes sign-off with those own
+targets open.

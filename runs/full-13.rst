@@ -248,3 +248,14 @@ ps (the context-cache SRAM) and the latest at 495.5 ps
 (``u_walker.probe_row[5]``). A tree stage that judged clock nets on wires
 like the routed ones would split the right nets once, without the balancing
 that followed; that is not tried here.
+
+Record
+------
+
+``signoff run signoff/douro_iommu.toml -j 8 --record --out
+build/signoff/record_a0`` at commit 665fd61, 08:29 to 09:05, beside B0's:
+**SIGNOFF PASS douro_iommu: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record**. It wrote A0's figures to
+``runs/signoff.csv`` (cell area 13,269.3 um2, wire length 927,729 um, setup
++5.676 ps, hold +4.533 ps). The figures of every other check are those of
+``make signoff`` above.

@@ -332,7 +332,7 @@ tie cells; area is the standard-cell area after placement.
      - 12,925.1
    * - full-13
      - 8a1c132 (stale completions tracked to L5; clock nets split at 45 ps at the tree stage and over 50 ps on the routed wires in the ECO; hold stage after the ECO)
-     - ``make signoff`` (b90039c) from an empty build folder: A0 sign-off fails only ``record`` (figures moved); own targets: clock-network slew 80.8 ps (60), skew 114.8, rp_/axi_ windows 28.3/30.4, hold buffers 8.0%, insertion 495.5, utilization 61.9% miss
+     - ``make signoff`` (b90039c) from an empty build folder: A0 sign-off fails only ``record`` (figures moved), then SIGNOFF PASS with ``--record`` (665fd61); own targets: clock-network slew 80.8 ps (60), skew 114.8, rp_/axi_ windows 28.3/30.4, hold buffers 8.0%, insertion 495.5, utilization 61.9% miss
      - +5.7 (A0 sign-off, func SS)
      - 0.0
      - +4.5 (A0 sign-off, FF)
@@ -342,7 +342,7 @@ tie cells; area is the standard-cell area after placement.
      - 13,269.3 (A0)
    * - b0-08
      - eco/ of a37b532 (swap choice to a 12 ps margin) on full-13's A0
-     - B0 ECO to GDS alone (5,931 s), B0 sign-off: every timing item passes (stale pending row failed, removed), ``record`` moved; scan shift of B0's netlist passes; scope misses the 8% hold-buffer share (8.157%)
+     - B0 ECO to GDS alone (5,931 s), B0 sign-off: every timing item passes (stale pending row failed, removed), ``record`` moved, then SIGNOFF PASS with ``--record`` (665fd61); scan shift of B0's netlist passes; scope misses the 8% hold-buffer share (8.157%)
      - +12.0 (sign-off, func SS)
      - 0.0
      - +4.5 (sign-off, FF, 10 ps uncertainty)

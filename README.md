@@ -24,21 +24,22 @@ is the current state. No release has been marked from it.**
   write behind it are in the pipeline after the 4-bit invalidation count
   has wrapped (16, 32 or 48 bumps). Review case 9 of `test=review_cases`
   fails on the RTL before the change and passes after it.
-- A0, full-13: every sign-off check but `record` passes; `record` failed
-  because the main figures moved from the recorded ones (cell area 13,269
-  um2 against 12,848, wire length 927,729 um against 906,950), and the run
-  with `--record` that renews them is given in `runs/full-13.rst`. Setup
-  +5.7 ps and hold +4.5 ps at the worst corners.
+- A0, full-13: **SIGNOFF PASS** (28 checks) in the run with `--record` at
+  commit 665fd61, which renewed `runs/signoff.csv`; in `make signoff` just
+  before it every check but `record` passed, since the new tree had moved
+  cell area and wire length from full-10's recorded figures. Setup +5.7 ps
+  and hold +4.5 ps at the worst corners.
 - The clock network is held to 60 ps on every pin (the own script
   `checks/clock_slew.sh`, at SS, TT and FF): **missed** after three
   attempts, 80.8 ps at SS on the inputs of new clock drivers (full-12: 91.8
   ps). The attempts cost the tree: own skew, port windows and hold-buffer
   share, which passed in full-12, now miss (`signoff/pending`).
-- B0, b0-08: setup is met (+12.0 ps at SS, func), as are data slew and hold
-  with 10 ps of uncertainty; sign-off's `slack` failed only on the pending
-  row that b0-07's miss had left, now removed, and `record` as for A0. B0's
-  own scope check misses the 8% hold-buffer share (8.157%). Its netlist now
-  passes the scan shift simulation through all 16 chains.
+- B0, b0-08: **SIGNOFF PASS** (29 checks) in the run with `--record` at
+  commit 665fd61. Setup is met (+12.0 ps at SS, func), as are data slew and
+  hold with 10 ps of uncertainty; in `make signoff` `slack` had failed only
+  on the pending row that b0-07's miss had left (since removed) and `record`
+  as for A0. B0's own scope check misses the 8% hold-buffer share (8.157%).
+  Its netlist passes the scan shift simulation through all 16 chains.
 
 ## Targets and measured figures
 
@@ -71,6 +72,7 @@ records are `runs/full-13.rst` and `runs/b0-08.rst`.
 | Coverage, mutants | 90% lines and branches; mutant bars | pass | pass | sign-off |
 | ECO touched cells | B0: at most 4% of A0's | | 3,339 of 100,007 (3.34%): 2,931 added, 408 resized, 99 moved, 0 removed | `checks/b0_scope.sh` |
 | ECO largest move | B0: 5 um | | 2.160 um | `checks/b0_scope.sh` |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks (`--record` run, 665fd61) | PASS, 29 checks (`--record` run, 665fd61) | full-13, b0-08 |
 | Release bars | `signoff run --release` | not run for full-13 (pass in full-10) | not run for b0-08 | |
 
 ## Tools

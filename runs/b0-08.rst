@@ -59,6 +59,13 @@ Steps
        cells (3.34%), largest move 2.160 um (``place31946``)
      - 2,578 of 93,442 (2.76%), 3.078 um
 
+.. image:: b0-08/b0_eco.png
+   :width: 700
+
+The picture marks the 3,339 touched cells on B0's final placement (``make
+image IMAGE_STAGE=6_final IMAGE_RESULTS=build/b0/results/...
+IMAGE_HIGHLIGHT=.../b0_eco_cells.csv``).
+
 A0 of full-13 came to B0 with 958 slew violations against 110 ps (b0-07:
 354), about as many new cells and 2,931 additions in all. The touched share
 (3.34%) is still under the 4% of B0's scope.

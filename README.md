@@ -54,26 +54,26 @@ records are `runs/full-13.rst` and `runs/b0-08.rst`.
 | Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | sign-off `bench`, full-13 and b0-08 |
 | Cells | about 50,000 (ceiling 100,000 at synthesis) | 73,309 at synthesis; 99,996 placed cells | 102,927 placed cells (2,931 added) | full-13, b0-08 |
 | Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,425 um2) | unchanged (frozen check) | full-13, b0-08 |
-| Utilization | sized at 52% (own target 60%) | 61.9% routed (missed) | 62.7% (missed) | own check |
-| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.7 ps, TT +108.5, FF +162.3; shift SS +431.0, TT +596.6, FF +691.2 | met: func SS +12.0 ps, TT +115.5, FF +166.0; shift SS +430.4, TT +595.7, FF +690.3 | sign-off `slack` |
-| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +16.5 / +9.7 / +4.5 ps, both modes | met: +16.4 / +8.9 / +4.5 ps, both modes | sign-off `slack` |
-| Data slew | 150 ps / 110 ps | met at every corner | met at every corner and mode | sign-off `electrical` |
-| Clock slew, register clock pins at TT | 60 ps | met (48.3 ps) | met (49.9 ps), frozen tree | sign-off `clocks` |
-| Clock slew, every clock-network pin at SS, TT and FF | 60 ps | **missed**: 80.8 / 77.6 / 77.5 ps, 11 / 6 / 6 pins over | **missed**: 79.0 / 75.9 / 75.9 ps, 10 / 6 / 5 pins over | `checks/clock_slew.sh` |
-| Clock skew | 80 ps | 114.8 ps (missed; sign-off's own figure 79.5 ps) | 115.1 ps (missed), frozen tree | own check with sign-off SS parasitics |
-| Insertion delay | 350 ps | 495.5 ps (missed) | 493.6 ps (missed) | own check |
-| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 28.3, axi_ 30.4 (missed), cfg_ 11.8 ps; sign-off passes (46.6 ps) | own rp_ 27.1, axi_ 30.5 (missed), cfg_ 11.7 ps; sign-off passes | own check, sign-off `clocks` |
-| Hold buffers | 6% / 8% of cell area | 8.0% (missed) | 8.2% (missed) | own checks |
-| SLVT share | at most 32% of cells | 6.2% | 6.3% | own check |
-| Static IR drop | 2% per rail | 1.37% worst rail | 1.37% worst rail | sign-off `ir` |
-| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | 0; DRC pass; LVS pass | sign-off |
-| Equivalence | ECO result equals A0's netlist | `equiv` and `rtl` pass | `equiv` passes; `frozen` (clock tree, logic, ports, pins, outline) passes | sign-off |
-| Scan shift | every chain | 16 chains pass | 16 chains pass | `checks/scan_shift/run.sh` |
-| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass | sign-off |
-| ECO touched cells | B0: at most 4% of A0's | | 3,339 of 100,007 (3.34%): 2,931 added, 408 resized, 99 moved, 0 removed | `checks/b0_scope.sh` |
-| ECO largest move | B0: 5 um | | 2.160 um | `checks/b0_scope.sh` |
+| Utilization | sized at 52% (own target 60%) | 61.9% routed (missed) | 62.7% (missed) | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own check |
+| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.7 ps, TT +108.5, FF +162.3; shift SS +431.0, TT +596.6, FF +691.2 | met: func SS +12.0 ps, TT +115.5, FF +166.0; shift SS +430.4, TT +595.7, FF +690.3 | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off `slack` |
+| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +16.5 / +9.7 / +4.5 ps, both modes | met: +16.4 / +8.9 / +4.5 ps, both modes | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off `slack` |
+| Data slew | 150 ps / 110 ps | met at every corner | met at every corner and mode | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off `electrical` |
+| Clock slew, register clock pins at TT | 60 ps | met (48.3 ps) | met (49.9 ps), frozen tree | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off `clocks` |
+| Clock slew, every clock-network pin at SS, TT and FF | 60 ps | **missed**: 80.8 / 77.6 / 77.5 ps, 11 / 6 / 6 pins over | **missed**: 79.0 / 75.9 / 75.9 ps, 10 / 6 / 5 pins over | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), `checks/clock_slew.sh` |
+| Clock skew | 80 ps | 114.8 ps (missed; sign-off's own figure 79.5 ps) | 115.1 ps (missed), frozen tree | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own check with sign-off SS parasitics |
+| Insertion delay | 350 ps | 495.5 ps (missed) | 493.6 ps (missed) | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own check |
+| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 28.3, axi_ 30.4 (missed), cfg_ 11.8 ps; sign-off passes (46.6 ps) | own rp_ 27.1, axi_ 30.5 (missed), cfg_ 11.7 ps; sign-off passes | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own check, sign-off `clocks` |
+| Hold buffers | 6% / 8% of cell area | 8.0% (missed) | 8.2% (missed) | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own checks |
+| SLVT share | at most 32% of cells | 6.2% | 6.3% | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own check |
+| Static IR drop | 2% per rail | 1.37% worst rail | 1.37% worst rail | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off `ir` |
+| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | 0; DRC pass; LVS pass | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off |
+| Equivalence | ECO result equals A0's netlist | `equiv` and `rtl` pass | `equiv` passes; `frozen` (clock tree, logic, ports, pins, outline) passes | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off |
+| Scan shift | every chain | 16 chains pass | 16 chains pass | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), `checks/scan_shift/run.sh` |
+| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off |
+| ECO touched cells | B0: at most 4% of A0's | | 3,339 of 100,007 (3.34%): 2,931 added, 408 resized, 99 moved, 0 removed | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), `checks/b0_scope.sh` |
+| ECO largest move | B0: 5 um | | 2.160 um | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), `checks/b0_scope.sh` |
 | Sign-off | SIGNOFF PASS | PASS, 28 checks (`--record` run, 665fd61) | PASS, 29 checks (`--record` run, 665fd61) | full-13, b0-08 |
-| Release bars | `signoff run --release` | not run for full-13 (pass in full-10) | not run for b0-08 | |
+| Release bars | `signoff run --release` | not run for full-13 (pass in full-10) | not run for b0-08 | not run (full-10's pass was at flow 832e942) |
 
 ## Tools
 

@@ -5,6 +5,7 @@
 # skew that hold repair and the port windows pay for, and leaves the latest sinks as they are.
 proc leaf_drivers {clock corner} {
   set found {}
+  set ::leaf_sinks {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -14,12 +15,29 @@ proc leaf_drivers {clock corner} {
     }
     if {$driver eq "" || [string match sram_clkbuf_* [$driver getName]]} continue
     dict lappend found [$driver getName] [expr {[dict get $corners $corner] * 1e12}]
+    dict lappend ::leaf_sinks [$driver getName] $iterm
   }
   set leaves {}
   dict for {name times} $found {
     dict set leaves $name [expr {[tcl::mathfunc::max {*}$times]}]
   }
   return $leaves
+}
+
+# A leaf driver whose net also feeds clock buffers or gates drives leaves of its own below, which the
+# same round judges apart. A buffer at its input would delay those too: in full-14's first tree 1,358
+# buffers went in one round, and leaves below a delayed driver that got their own buffers as well came
+# out up to 40 ps past the target (clkbuf_leaf_54_core_clk_regs, 465.5 ps on the estimate, behind two
+# buffers at clkbuf_6_25__f_core_clk_regs and one of its own). Such a driver's buffers go ahead of
+# its register loads only.
+proc shared_leaf_driver {inst sinks} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && $load ni $sinks} { return 1 }
+    }
+  }
+  return 0
 }
 
 # With ESTIMATE "global_routing" the leaves are judged on the global routes, which are routed again
@@ -37,10 +55,35 @@ proc balance_leaves {clock cell step rounds {estimate placement} {prefix clkbal}
     }
     if {$estimate eq "global_routing"} { global_route -start_incremental }
     set added 0
+    set shared 0
     dict for {name time} $leaves {
       set count [expr {int(($target - $time) / $step)}]
       if {$count < 1} continue
       set inst [$block findInst $name]
+      set sinks [dict get $::leaf_sinks $name]
+      if {[shared_leaf_driver $inst $sinks]} {
+        set pin {}
+        set sx 0
+        set sy 0
+        foreach iterm $sinks {
+          lappend pin {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          lassign [$iterm getAvgXY] found x y
+          incr sx $x
+          incr sy $y
+        }
+        if {[llength $pin] != [llength $sinks]} {
+          error "balance_leaves: [llength $pin] of [llength $sinks] sinks of $name found"
+        }
+        set location [list [expr {$sx / [llength $sinks] / 1000.0}] [expr {$sy / [llength $sinks] / 1000.0}]]
+        for {set k 0} {$k < $count} {incr k} {
+          insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+            -buffer_name "${prefix}_${round}_$added" -net_name "${prefix}_net_${round}_$added"
+          set pin [get_pins "${prefix}_${round}_$added/A"]
+          incr added
+          incr shared
+        }
+        continue
+      }
       set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
       set pin [get_pins "$name/$input"]
       for {set k 0} {$k < $count} {incr k} {
@@ -50,8 +93,8 @@ proc balance_leaves {clock cell step rounds {estimate placement} {prefix clkbal}
         incr added
       }
     }
-    puts [format "CTS balance %s round %d (%s): %d leaves from %.1f to %.1f ps, target %.1f, %d buffers" \
-      $clock $round $estimate [llength $times] [lindex $times 0] [lindex $times end] $target $added]
+    puts [format "CTS balance %s round %d (%s): %d leaves from %.1f to %.1f ps, target %.1f, %d buffers (%d ahead of the registers of a driver that feeds other leaves)" \
+      $clock $round $estimate [llength $times] [lindex $times 0] [lindex $times end] $target $added $shared]
     if {$estimate eq "global_routing"} {
       detailed_placement
       global_route -end_incremental

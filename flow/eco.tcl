@@ -143,7 +143,10 @@ split_slow_clock_leaves 55 20 BUFx12_ASAP7_75t_SL
 # 100 ps leaves room for B0's 110 ps limit.
 buffer_slow_outputs 100 40 BUFx6f_ASAP7_75t_L
 repair_design_helper
-repair_timing_helper -setup
+# The resizer's buffer removal stops inside the incremental global route with GRT-0703 ("No
+# segment was found in the routing that connects to the pin position"): in full-14's first ECO
+# after 33 setup iterations, and in remove_buffers on b0-05's routed database.
+repair_timing_helper -setup -skip_buffer_removal
 # The kit's HB1xp67 to HB4xp67 hold cells, which the platform's list bars with *xp*, are freed for
 # the hold repair alone: on full-06's placed database they took the hold buffers' area at global
 # route from 802.0 to 673.2 um2 (run hold-01).

@@ -27,7 +27,7 @@ GRT_INPUTS          = flow/grt_pre.tcl flow/grt_post.tcl
 ECO_INPUTS          = flow/eco.tcl flow/eco_route.tcl flow/eco_choose.tcl flow/eco_swap.tcl
 FINAL_INPUTS        = flow/final_pre.tcl
 
-.PHONY: all synth floorplan global_place place cts grt route eco final gds signoff a0-signoff power-sources ci-place ci-early check-floorplan test-check-floorplan test-ci-checks image clean
+.PHONY: all synth floorplan global_place place cts grt route eco eco_hold final gds signoff a0-signoff power-sources ci-place ci-early check-floorplan test-check-floorplan test-ci-checks image clean
 
 all: gds
 
@@ -89,7 +89,29 @@ else
 		"cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb"
 endif
 
-final: eco
+# HOLD ON THE ROUTED ECO
+# The ECO stage's clock split changes the tree's arrivals after its hold repair has been judged, and
+# in full-13 its routed result read hold at -30.3 ps (l3_result[21]/SI). B0's round script then runs
+# with A0's constraints in func mode on the ECO's result: slew and hold repair with the clock nets
+# kept, and only the nets it changes routed again. A shift round after it in full-13 found nothing
+# to repair (hold +5.1 ps at the fast corner, no slew violation) and then stopped in repair_design
+# on a net without complete global routes (RSZ-0074), so shift mode is left to the sign-off's
+# reading. The ECO's own result is kept as 5_4_eco_result.odb, so that this stage starts from it
+# when only its own inputs change.
+OBJECTS = $(BUILD)/objects/asap7/douro_iommu/base
+ECO_HOLD_INPUTS = eco/b0.tcl eco/b0_procs.tcl flow/sdc/douro_iommu.sdc
+ECO_HOLD_ROUND = $$ORFS_MAKE $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0.tcl \
+	B0_SDC=$(CURDIR)/flow/sdc/douro_iommu.sdc B0_ROUTE=touched
+
+eco_hold: eco
+	$(STAGE) eco_hold "$(ECO_HOLD_INPUTS)" $(RESULTS)/5_8_eco_hold_func.odb \
+		"{ [ -f $(RESULTS)/5_4_eco_result.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_result.odb; } && \
+		 $(ECO_HOLD_ROUND) RUN_LOG_NAME_STEM=5_8_eco_hold_func B0_MODE=func \
+		   B0_INPUT=$(RESULTS)/5_4_eco_result.odb B0_SPEF=$(OBJECTS)/5_4_eco_routed.spef \
+		   B0_OUTPUT=5_8_eco_hold_func.odb B0_OUTPUT_SPEF=$(OBJECTS)/5_8_eco_hold_func.spef && \
+		 cp $(RESULTS)/5_8_eco_hold_func.odb $(RESULTS)/5_route.odb"
+
+final: eco_hold
 	$(STAGE) final "$(FINAL_INPUTS)" $(RESULTS)/6_final.odb \
 		"$$ORFS_MAKE do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report"
 
@@ -119,7 +141,8 @@ a0-signoff: gds
 	logged scan_shift env SCAN_SHIFT_WORK=$$logs/scan_shift checks/scan_shift/run.sh $(RESULTS)/6_final.v || failed=1; \
 	logged xprop checks/xprop/run.sh || failed=1; \
 	logged reset_use python3 checks/reset_use/check.py || failed=1; \
-	logged timing_targets checks/timing_targets.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed=1; \
+	logged timing_targets env TARGETS_HOLD_NAMES='(^|/)(hold|eco_hold_|b0_hold_)[0-9]+$$' \
+	  checks/timing_targets.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed=1; \
 	logged clock_slew checks/clock_slew.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics $$logs/clock_slew || failed=1; \
 	exit $$failed
 

@@ -1013,13 +1013,15 @@ its own beside its clock pin, fed two levels above the nearest leaf buffers,
 so that its clock arrives about one buffer before the registers that drive its
 inputs (see Hold buffers below).
 
-Every pin of the clock network is held to the 60 ps clock transition at every
-corner, the inputs of the tree's own buffers included. After the tree is built,
-a clock net whose worst load reads over 45 ps at SS on the placement estimate
-gets a second driver for the far half of its loads, a long net with one load
-gets a buffer halfway, and a gate too weak for its net becomes ``ICGx8DC``. The
-routed wires read slower than that estimate, so the ECO on the routed database
-splits the clock nets that still read over 50 ps.
+After the tree is built, a clock net whose worst load reads over 45 ps at SS
+on the placement estimate gets a second driver for the far half of its loads,
+a long net with one load gets a buffer halfway, and a gate too weak for its
+net becomes ``ICGx8DC``. The routed wires read slower than that estimate, so
+the ECO on the routed database splits the clock nets that still read over
+50 ps. The register clock pins meet the 60 ps clock transition (48.3 ps at TT
+in run full-13). The rest of the clock network does not: the worst pin, the
+input of one of the ECO's clock drivers, reads 80.8 ps at SS in run full-13,
+and the 60 ps on every clock-network pin is listed as missed.
 
 After the tree is built, the leaf drivers that are early against the 90th
 percentile of the leaves at the slow corner get delay buffers at their inputs.

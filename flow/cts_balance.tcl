@@ -5,7 +5,6 @@
 # skew that hold repair and the port windows pay for, and leaves the latest sinks as they are.
 proc leaf_drivers {clock corner} {
   set found {}
-  set ::leaf_sinks {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -15,29 +14,12 @@ proc leaf_drivers {clock corner} {
     }
     if {$driver eq "" || [string match sram_clkbuf_* [$driver getName]]} continue
     dict lappend found [$driver getName] [expr {[dict get $corners $corner] * 1e12}]
-    dict lappend ::leaf_sinks [$driver getName] $iterm
   }
   set leaves {}
   dict for {name times} $found {
     dict set leaves $name [expr {[tcl::mathfunc::max {*}$times]}]
   }
   return $leaves
-}
-
-# A leaf driver whose net also feeds clock buffers or gates drives leaves of its own below, which the
-# same round judges apart. A buffer at its input would delay those too: in full-14's first tree 1,358
-# buffers went in one round, and leaves below a delayed driver that got their own buffers as well came
-# out up to 40 ps past the target (clkbuf_leaf_54_core_clk_regs, 465.5 ps on the estimate, behind two
-# buffers at clkbuf_6_25__f_core_clk_regs and one of its own). Such a driver's buffers go ahead of
-# its register loads only.
-proc shared_leaf_driver {inst sinks} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && $load ni $sinks} { return 1 }
-    }
-  }
-  return 0
 }
 
 # With ESTIMATE "global_routing" the leaves are judged on the global routes, which are routed again
@@ -55,35 +37,10 @@ proc balance_leaves {clock cell step rounds {estimate placement} {prefix clkbal}
     }
     if {$estimate eq "global_routing"} { global_route -start_incremental }
     set added 0
-    set shared 0
     dict for {name time} $leaves {
       set count [expr {int(($target - $time) / $step)}]
       if {$count < 1} continue
       set inst [$block findInst $name]
-      set sinks [dict get $::leaf_sinks $name]
-      if {[shared_leaf_driver $inst $sinks]} {
-        set pin {}
-        set sx 0
-        set sy 0
-        foreach iterm $sinks {
-          lappend pin {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-          lassign [$iterm getAvgXY] found x y
-          incr sx $x
-          incr sy $y
-        }
-        if {[llength $pin] != [llength $sinks]} {
-          error "balance_leaves: [llength $pin] of [llength $sinks] sinks of $name found"
-        }
-        set location [list [expr {$sx / [llength $sinks] / 1000.0}] [expr {$sy / [llength $sinks] / 1000.0}]]
-        for {set k 0} {$k < $count} {incr k} {
-          insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
-            -buffer_name "${prefix}_${round}_$added" -net_name "${prefix}_net_${round}_$added"
-          set pin [get_pins "${prefix}_${round}_$added/A"]
-          incr added
-          incr shared
-        }
-        continue
-      }
       set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
       set pin [get_pins "$name/$input"]
       for {set k 0} {$k < $count} {incr k} {
@@ -93,8 +50,8 @@ proc balance_leaves {clock cell step rounds {estimate placement} {prefix clkbal}
         incr added
       }
     }
-    puts [format "CTS balance %s round %d (%s): %d leaves from %.1f to %.1f ps, target %.1f, %d buffers (%d ahead of the registers of a driver that feeds other leaves)" \
-      $clock $round $estimate [llength $times] [lindex $times 0] [lindex $times end] $target $added $shared]
+    puts [format "CTS balance %s round %d (%s): %d leaves from %.1f to %.1f ps, target %.1f, %d buffers" \
+      $clock $round $estimate [llength $times] [lindex $times 0] [lindex $times end] $target $added]
     if {$estimate eq "global_routing"} {
       detailed_placement
       global_route -end_incremental
@@ -162,16 +119,17 @@ proc local_leaf_drivers {cell distance spread} {
 }
 
 # LONG CLOCK NETS
-# The inputs of the tree's own buffers are data pins to sign-off, so B0's 110 ps data slew reaches
-# into the tree, which B0 may not change. In full-10 four sixth-level nets, each a BUFx16f driving leaf
-# buffers across 83 to 118 um, read 110.9 to 140.1 ps at their loads at SS, and their leaves were among
-# the latest sinks. A clock net whose worst load slew on the placement estimate exceeds LIMIT ps gets a
+# Every pin of the clock network, the inputs of the tree's own buffers included, is held to the 60 ps
+# clock transition at every corner, and B0 may not change the tree. In full-10 four sixth-level nets,
+# each a BUFx16f driving leaf buffers across 83 to 118 um, read 110.9 to 140.1 ps at their loads at SS.
+# The routed wires read slower than the placement estimate: in full-12, split at 85 ps on the
+# estimate, a net left unsplit read 91.8 ps at SS routed, so the flow splits at 45 ps on the estimate.
+# A clock net whose worst load slew on the placement estimate exceeds LIMIT ps gets a
 # second driver of the same master on the same input net: the loads are cut at the median along the
 # net's longer side, the new driver takes the half further from the old one, and each driver stands
 # at the centre of its half. Rounds repeat, so that an input net that the new drivers load too much is
-# split in its turn. On the tree of this flow at the tree stage, splitting the three nets over 85 ps
-# took the sinks' spread from 61.8 to 44.7 ps and the latest sink from 443.8 to 426.7 ps
-# (scripts/clock_split_estimate.tcl).
+# split in its turn. A net with one load gets a buffer of its driver's master halfway instead, and a
+# net driven by a clock gate gets the kit's strongest gate (ICGx8DC, same pins).
 proc worst_clock_load_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
@@ -191,14 +149,26 @@ proc split_long_clock_nets {limit rounds} {
     # Slews on the changed nets are found only by a timing update.
     sta::worst_slack_cmd max
     set over {}
+    set upsized {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      if {$driver eq "NULL"} continue
+      set driver_master [[$driver getInst] getMaster]
+      set gated [string match ICG* [$driver_master getName]]
+      if {!$gated && ![string match BUF* [$driver_master getName]]} continue
       set slew [worst_clock_load_slew $net]
       if {$slew <= $limit} continue
-      if {[llength [$net getITerms]] < 3} {
-        puts [format "CTS split: %s has one load at %.1f ps and is left as it is" [$net getName] $slew]
+      # A clock gate that is too weak for its net becomes the strongest gate of its flavour.
+      if {$gated} {
+        if {[$driver_master getName] eq "ICGx8DC_ASAP7_75t_SL"} {
+          puts [format "CTS split: %s at %.1f ps is driven by the strongest gate and is left" [$net getName] $slew]
+          continue
+        }
+        [$driver getInst] swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+        puts [format "CTS split round %d: %s at %.1f ps, gate %s to ICGx8DC_ASAP7_75t_SL" \
+          $round [$net getName] $slew [[$driver getInst] getName]]
+        lappend upsized $net
         continue
       }
       lappend over [list $net $slew]
@@ -206,6 +176,28 @@ proc split_long_clock_nets {limit rounds} {
     foreach entry $over {
       lassign $entry net slew
       set inst [[$net getFirstOutput] getInst]
+      # A long wire to one load, such as a port net that repair buffered, gets a buffer halfway.
+      if {[llength [$net getITerms]] < 3} {
+        set load ""
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} { set load $iterm }
+        }
+        if {$load eq ""} { error "split_long_clock_nets: [$net getName] has no load pin" }
+        lassign [$load getAvgXY] found lx ly
+        lassign [$inst getLocation] dx dy
+        set middle [odb::dbInst_create $block [$inst getMaster] "clksplit_$index"]
+        set middle_net [odb::dbNet_create $block "clksplit_net_$index"]
+        $middle_net setSigType CLOCK
+        [$middle findITerm A] connect $net
+        [$middle findITerm Y] connect $middle_net
+        $load disconnect
+        $load connect $middle_net
+        $middle setLocation [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}]
+        $middle setPlacementStatus PLACED
+        puts [format "CTS split round %d: %s at %.1f ps to one load, clksplit_%d halfway" $round [$net getName] $slew $index]
+        incr index
+        continue
+      }
       lassign [$inst getLocation] dx dy
       set loads {}
       set xs {}
@@ -256,8 +248,8 @@ proc split_long_clock_nets {limit rounds} {
         $round [$net getName] $slew [llength $far] [llength $loads] $index]
       incr index
     }
-    puts "CTS split round $round: [llength $over] clock nets over $limit ps"
-    if {[llength $over] == 0} break
+    puts "CTS split round $round: [llength $over] clock nets over $limit ps split, [llength $upsized] gates upsized"
+    if {[llength $over] + [llength $upsized] == 0} break
     detailed_placement
   }
   estimate_parasitics -placement

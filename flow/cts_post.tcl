@@ -92,7 +92,7 @@ source [file join [file dirname [info script]] cts_balance.tcl]
 # The SRAM buffers above were added through the database, so the parasitics are estimated again
 # before the resizer inserts anything (EST-0104 otherwise).
 estimate_parasitics -placement
-split_long_clock_nets 85 3
+split_long_clock_nets 45 6
 local_leaf_drivers BUFx12_ASAP7_75t_SL 25 15
 balance_leaves core_clk BUFx4_ASAP7_75t_SL 15 3
 estimate_parasitics -placement

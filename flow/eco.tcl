@@ -94,6 +94,102 @@ proc split_slow_clock_leaves {limit radius cell} {
   puts "ECO: $added clock buffers for slow clock pins"
 }
 
+# CLOCK NETS ON THE ROUTED WIRES
+# The tree stage splits clock nets on the placement estimate, but in full-13 the routed wires read
+# up to 117.6 ps at SS on nets that the estimate put under 45 ps (clknet_0__069847_, 31 fF and
+# 3.9 kOhm routed). A clock net whose worst load reads over LIMIT ps at the slow corner on the routed
+# wires is therefore cut here too. A second driver of the same master on the same input net, placed
+# at the centre of the half of the loads further from the first, takes that half, and the first
+# driver keeps its place. A net with one load gets a buffer halfway, and a clock gate the kit's
+# strongest.
+proc split_routed_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $limit} { lappend over [list $net $worst] }
+  }
+  set index 0
+  foreach entry $over {
+    lassign $entry net slew
+    set inst [[$net getFirstOutput] getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      if {[$master getName] ne "ICGx8DC_ASAP7_75t_SL"} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+        puts [format "ECO: %s at %.1f ps, gate %s to ICGx8DC_ASAP7_75t_SL" [$net getName] $slew [$inst getName]]
+      } else {
+        puts [format "ECO: %s at %.1f ps behind the strongest gate, left" [$net getName] $slew]
+      }
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    lassign [$inst getLocation] dx dy
+    set clone [odb::dbInst_create $block $master "eco_clksplit_$index"]
+    set clone_net [odb::dbNet_create $block "eco_clksplit_net_$index"]
+    $clone_net setSigType CLOCK
+    if {[llength $loads] == 1} {
+      lassign [lindex $loads 0] iterm lx ly
+      [$clone findITerm A] connect $net
+      [$clone findITerm Y] connect $clone_net
+      $iterm disconnect
+      $iterm connect $clone_net
+      $clone setLocation [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}]
+      $clone setPlacementStatus PLACED
+      puts [format "ECO: %s at %.1f ps to one load, eco_clksplit_%d halfway" [$net getName] $slew $index]
+      incr index
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set position [expr {$axis == 1 ? $dx : $dy}]
+    if {abs([lindex $low 0 $axis] - $position) > abs([lindex $high end $axis] - $position)} {
+      set far $low
+          } else {
+      set far $high
+          }
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    # The first driver keeps its place, which the legalizer holds.
+    set sx 0
+    set sy 0
+    foreach load $far {
+      incr sx [lindex $load 1]
+      incr sy [lindex $load 2]
+    }
+    $clone setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    puts [format "ECO: %s at %.1f ps, %d of its %d loads to eco_clksplit_%d" [$net getName] $slew [llength $far] [llength $loads] $index]
+    incr index
+  }
+  puts "ECO: [llength $over] clock nets over $limit ps on the routed wires, $index drivers added"
+}
+
 # OUTPUT PORTS
 # repair_design leaves an output port's own slew alone: on full-06 an output driver stood 120 um
 # from its pin at the west edge, and rp_ats_inv_data[94] had 354.1 ps of slew at sign-off. Each
@@ -138,15 +234,17 @@ remove_fillers
 # The legalizer is set up before the first inserted buffer, which it places (a buffer inserted
 # before that stopped the tool in the legalizer with signal 8).
 detailed_placement
+# New clock nets keep to the clock layers of the global route stage.
+set_routing_layers -clock M4-M7
 global_route -start_incremental
+split_routed_clock_nets 50
+# The resizer stops on nets changed through the database (EST-0104) until the wires are read again.
+annotate $::env(OBJECTS_DIR)/5_4_eco_split.spef
 split_slow_clock_leaves 55 20 BUFx12_ASAP7_75t_SL
 # 100 ps leaves room for B0's 110 ps limit.
 buffer_slow_outputs 100 40 BUFx6f_ASAP7_75t_L
 repair_design_helper
-# The resizer's buffer removal stops inside the incremental global route with GRT-0703 ("No
-# segment was found in the routing that connects to the pin position"): in full-14's first ECO
-# after 33 setup iterations, and in remove_buffers on b0-05's routed database.
-repair_timing_helper -setup -skip_buffer_removal
+repair_timing_helper -setup
 # The kit's HB1xp67 to HB4xp67 hold cells, which the platform's list bars with *xp*, are freed for
 # the hold repair alone: on full-06's placed database they took the hold buffers' area at global
 # route from 802.0 to 673.2 um2 (run hold-01).

@@ -350,3 +350,13 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations, DRC and LVS pass; 0 data pins over 110 ps
      - 2,931 added, 408 resized, 99 moved (3.34% of A0's 100,007 cells)
      - 13,606.0
+   * - full-14
+     - 990108d (full-12's tree settings on the current RTL; leaf balancer buffers ahead of a shared driver's registers only; ECO setup repair without buffer removal); not kept, patch in ``flow/unused``
+     - A0 from full-13's placement to GDS; ``signoff run --record``: SIGNOFF FAIL on ``clocks`` (port window 50.071 ps at SS); own targets: skew 113.6, rp_ 35.8, hold buffers 7.2%, clock-network slew 144.6 ps miss; B0 stopped
+     - +5.0 (A0 sign-off, func SS)
+     - 0.0
+     - +4.4 (A0 sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 98,131 (A0, own target script)
+     - 13,090.4 (A0)

@@ -88,7 +88,7 @@ KLayout, and rumur (Debian package, for `make model` only).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing test: lock, design, bench, coverage and mutants, the flow through global placement with its checks, sign-off's early checks, and the project's own checks |
-| `make gds` | A0: synthesis, floorplan, placement, clock tree, global route with repair, detailed route, the ECO stage on the routed database, fill and GDS in `build/` |
+| `make gds` | A0: synthesis, floorplan, placement, clock tree, global route with repair, detailed route, the ECO stage on the routed database, the hold stage after it, fill and GDS in `build/` |
 | `make b0-gds` | B0: the ECO of `eco/b0.tcl` on A0's final database, in `build/b0/` |
 | `make signoff` | rebuilds A0 and B0 to GDS, runs `signoff run` on both configurations, then the project's own checks on both |
 | `make views`, `make views-b0` | the hand-off views of each revision in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
@@ -168,15 +168,30 @@ whole block.
   axi_ port windows (28.3, 30.4 ps) and the hold-buffer share (8.0%), which
   full-12 met, now miss, with insertion delay (495.5 ps) and utilization
   (61.9%) (`signoff/pending`, `runs/full-13.rst`). B0's hold-buffer share
-  (8.157%) misses its scope limit of 8% for the same reason.
+  (8.157%) misses its scope limit of 8% for the same reason. full-12's tree
+  settings on the current RTL (run full-14, `runs/full-14.rst`) did not
+  give full-12's figures back: skew 113.6 ps, rp_ window 35.8 ps, hold
+  buffers 7.2%, and A0 failed sign-off on the 50 ps port window. That flow
+  is kept outside the build as `flow/unused/full-14-tree.patch`; full-13
+  stays the layout of record.
 - A0 changed after release 1.0, so the hand-off views,
   `doc/integration.rst`'s latency and clock-to-output tables (full-07 and
   b0-06 figures) are not rebuilt from full-13; `make views` and
   `make views-b0` write the views.
-- The split of long clock nets is written twice: `flow/cts_balance.tcl`
-  (the tree stage, on the placement estimate, in rounds) and
-  `scripts/clock_split_estimate.tcl` (a report). Joining them changes the
-  tree stage's inputs and reruns A0 from there.
+- The split of long clock nets is written three times:
+  `flow/cts_balance.tcl` (the tree stage, on the placement estimate, in
+  rounds), `flow/eco.tcl` (the ECO stage, on the routed wires, one round,
+  the first driver left in place) and `scripts/clock_split_estimate.tcl` (a
+  report). Joining them changes the tree stage's inputs and reruns A0 from
+  there.
+- A0's hold stage runs B0's round script (`eco/b0.tcl`) with A0's
+  constraints, so A0's netlist holds hold buffers named `b0_hold_*`, and
+  A0's own target script counts them. It runs in func mode only: a shift
+  round after it stopped in the resizer (RSZ-0074) on a net whose global
+  routes the touched-only routing had left incomplete, after finding nothing
+  to repair. The ECO stage only reports hold after its own routing, and the
+  hold stage repairs it. Shift-mode hold after the hold stage stands on
+  sign-off's reading (+4.5 ps at FF).
 - Far-placed ECO cells: 290 of b0-08's new cells stand more than 5 um from
   where repair put them (b0-07: 197, `runs/b0-07/placed_far.csv`), most of
   them moved out of a macro on purpose. A0's free area near every flop

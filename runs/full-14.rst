@@ -130,8 +130,12 @@ routes do show them: on the global-route estimate the branch of
 A trial outside the build took the tree stage's delay buffers out ahead of
 the leaf drivers that the global routes find late, before balancing there
 again: 11 buffers ahead of 9 leaf drivers, and the latest leaf on the global
-routes went from 454.9 to 443.6 ps. Its hold repair met the same 2,589
-endpoints; it was not taken further.
+routes went from 454.9 to 443.6 ps, but hold repair there met the same
+number of endpoints (2,589) and left about as many hold buffers (12,112
+after the stage against 12,162; ``checks/timing_targets.sh`` on its
+``5_1_grt.odb`` with the placement estimate: hold buffers 6.8%, skew 85.7
+ps, rp_ 26.8 ps). The hold buffers come from the balancing itself, not from
+the few late branches.
 
 A0 sign-off
 -----------

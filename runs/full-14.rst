@@ -134,8 +134,9 @@ routes went from 454.9 to 443.6 ps, but hold repair there met the same
 number of endpoints (2,589) and left about as many hold buffers (12,112
 after the stage against 12,162; ``checks/timing_targets.sh`` on its
 ``5_1_grt.odb`` with the placement estimate: hold buffers 6.8%, skew 85.7
-ps, rp_ 26.8 ps). The hold buffers come from the balancing itself, not from
-the few late branches.
+ps, rp_ 26.8 ps). The hold buffers there do not come from the few late
+branches; whether they come from the balancing on the global routes (1,334
+delay buffers in this trial) was not measured.
 
 A0 sign-off
 -----------

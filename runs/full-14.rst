@@ -135,8 +135,17 @@ number of endpoints (2,589) and left about as many hold buffers (12,112
 after the stage against 12,162; ``checks/timing_targets.sh`` on its
 ``5_1_grt.odb`` with the placement estimate: hold buffers 6.8%, skew 85.7
 ps, rp_ 26.8 ps). The hold buffers there do not come from the few late
-branches; whether they come from the balancing on the global routes (1,334
-delay buffers in this trial) was not measured.
+branches. Taken on through detailed routing, the ECO and the final stage
+(the flow of 990108d with this step, outside the build), the trial ended
+with skew 110.2 ps, rp_ 31.7 ps, axi_ 19.7 ps and hold buffers 7.2% (the
+ECO's extraction of its routing), no better than full-14.
+
+A third trial ran the global-route stage on the same tree without the
+balancing there: hold repair met 1,838 endpoints instead of 2,585, and the
+stage ended with 11,414 hold buffers instead of 12,162 (6.5% of cell area,
+placement estimate). The balancing on the global routes accounts for some
+750 hold buffers; the tree stage's 9,095 and some 2,300 more on the global
+routes come without it.
 
 A0 sign-off
 -----------

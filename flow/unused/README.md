@@ -28,3 +28,14 @@ A0 failed sign-off on the port-register window (50.071 ps against 50 at SS),
 and the own figures with sign-off's wires were skew 113.6 ps, rp_ window
 35.8 ps, hold buffers 7.2% of cell area and a clock-network slew of 144.6 ps
 at SS. The record is `runs/full-14.rst`.
+
+## `full-14-grt-trial.patch`
+
+A trial on top of full-14's flow, recorded in `runs/full-14.rst` (Clock wire
+estimate): before the leaves are balanced on the global routes, the tree
+stage's delay buffers ahead of the leaf drivers that read late there are
+taken out. It applies to 990108d (`git apply` after
+`full-14-tree.patch`); the patch was written by `git diff` from 990108d to
+the trial's flow. It took the latest leaf on the global routes from 454.9
+to 443.6 ps and changed neither the hold-buffer count nor the routed skew
+much (110.2 ps), so it is not used.

@@ -198,6 +198,14 @@ The rp_ window grew from 17.6 ps before the ECO to 35.8 ps after it, with
 the ECO's 44 new clock drivers. B0 was started on this A0 at 17:56 and
 stopped in its shift round at 18:41, once A0 had failed sign-off.
 
+.. image:: full-14/routed_clock.png
+   :width: 700
+
+The routed A0 block of full-14 (commit 990108d) with each clock net drawn
+as straight lines from its driver to its loads (``make image
+IMAGE_STAGE=6_final IMAGE_CLOCK=1``, written after the run from its
+``6_final.odb``).
+
 Outcome
 -------
 

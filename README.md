@@ -169,7 +169,7 @@ whole block.
   full-12 met, now miss, with insertion delay (495.5 ps) and utilization
   (61.9%) (`signoff/pending`, `runs/full-13.rst`). B0's hold-buffer share
   (8.157%) misses its scope limit of 8% for the same reason. full-12's tree
-  settings on the current RTL (run full-14, `runs/full-14.rst`) did not
+  settings on the current RTL (run full-14, flow 990108d, `runs/full-14.rst`) did not
   give full-12's figures back: skew 113.6 ps, rp_ window 35.8 ps, hold
   buffers 7.2%, and A0 failed sign-off on the 50 ps port window. That flow
   is kept outside the build as `flow/unused/full-14-tree.patch`; full-13

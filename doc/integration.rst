@@ -416,7 +416,7 @@ passes through an SRAM (checked on full-03). No arc of the Liberty views
 therefore holds an SRAM delay. Two things rest on the typical view and are
 estimates:
 
-* The block's own paths into and out of the SRAMs, which it signs off with a
+* The block's own paths into and out of the SRAMs, which sign-off times with a
   10% derate on the SRAM arcs at every corner.
 * The load of the SRAM clock pins on the tree, and with it the part of the
   insertion delay that reaches the SRAMs.

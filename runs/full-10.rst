@@ -99,7 +99,7 @@ B0's settings missed skew (93.0 ps), insertion (473.4 ps) and utilization
 (61.6%), as the frozen tree and the added cells give.
 
 ``make signoff`` therefore ended with exit status 2 at 00:02, 3 h 56 min
-after it started: A0 signed off, B0 not. On this machine the clean-checkout
+after it started: A0's sign-off passed, B0's did not. On this machine the clean-checkout
 command fits a session; on full-09's it took about 8.5 hours.
 
 .. image:: full-10/routed_clock.png

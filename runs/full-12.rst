@@ -192,4 +192,4 @@ B0's ECO (b0-07, ``runs/b0-07.rst``) ran from 12:34 to 15:35 and its
 sign-off from 15:36 to 16:26: SIGNOFF FAIL (slack: output setup -1.7 ps at
 SS in func mode; electrical: only the stale pending row, no pin over 110 ps).
 ``make signoff`` ended with exit status 2 at 16:27, 6 h 24 min after its
-restart at 10:03: A0 signed off, B0 not.
+restart at 10:03: A0's sign-off passed, B0's did not.

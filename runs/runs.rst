@@ -113,9 +113,9 @@ tie cells; area is the standard-cell area after placement.
    * - full-03
      - d7c639a RTL, 20d3ae0 flow
      - GDS and sign-off (one routing pass)
-     - -220.6 (signed off, func SS)
+     - -220.6 (sign-off, func SS)
      - 
-     - -135.5 (signed off, FF)
+     - -135.5 (sign-off, FF)
      - 0
      - 20,400 router, 874 DRC markers
      - 93,488 placed
@@ -272,7 +272,7 @@ tie cells; area is the standard-cell area after placement.
      - 12,848.5 is full-08's; not read here
    * - full-10
      - eb0ae97 (RTL e3534e2, flow 832e942)
-     - ``make signoff`` from an empty build folder, both revisions: A0 to GDS in 2 h 1 min, SIGNOFF PASS (29 checks) and ``--release`` PASS; B0 built (b0-05) and signed off (FAIL); own scripts as listed
+     - ``make signoff`` from an empty build folder, both revisions: A0 to GDS in 2 h 1 min, SIGNOFF PASS (29 checks) and ``--release`` PASS; B0 built (b0-05), its sign-off FAIL; own scripts as listed
      - +5.7 (A0 sign-off, func SS)
      - 0.0
      - +7.7 (A0 sign-off, FF)

@@ -14,32 +14,36 @@ and B0, an ECO on A0's routed database for tighter hold and data slew.
 The picture is the routed A0 block of run full-13, with each clock net drawn
 as straight lines from its driver to its loads.
 
-**Version 1.0 was marked from commit 7a36180 (A0: flow 832e942; B0: `eco/`
-of ade5d23), with A0 signed off and B0 open on data slew. Run full-13
-(`make signoff` from an empty build folder, flow 8a1c132, `eco/` of a37b532)
-is the current state. No release has been marked from it.**
+**Neither revision is signed off.** Sign-off passes on both, but the own
+checks miss the targets that the table below marks missed. On A0 (full-13)
+`checks/timing_targets.sh` and `checks/clock_slew.sh` fail, and on B0
+(b0-08) `checks/b0_scope.sh` fails as well. Each miss is listed in
+`signoff/pending` with its best figure, its cause and the attempts made.
+Hand-off goes on from full-13 and b0-08, the best routed databases. Run
+full-13 (`make signoff` from an empty build folder, flow 8a1c132, `eco/` of
+a37b532) is the current state, and no release has been marked from it.
+Version 1.0 was marked from commit 7a36180 (A0 from flow 832e942, B0 from
+`eco/` of ade5d23). It was not signed off either. Sign-off passed on its A0,
+but `checks/timing_targets.sh` failed there (full-08, full-10), and B0 was
+open on data slew.
 
 - RTL: a walk completion's stale state now rides with it from its grant to
   L5, so a wait no longer closes its epoch while a stale completion and the
   write behind it are in the pipeline after the 4-bit invalidation count
   has wrapped (16, 32 or 48 bumps). Review case 9 of `test=review_cases`
   fails on the RTL before the change and passes after it.
-- A0, full-13: **SIGNOFF PASS** (28 checks) in the run with `--record` at
-  commit 665fd61, which renewed `runs/signoff.csv`; in `make signoff` just
-  before it every check but `record` passed, since the new tree had moved
-  cell area and wire length from full-10's recorded figures. Setup +5.7 ps
-  and hold +4.5 ps at the worst corners.
-- The clock network is held to 60 ps on every pin (the own script
-  `checks/clock_slew.sh`, at SS, TT and FF): **missed** after three
-  attempts, 80.8 ps at SS on the inputs of new clock drivers (full-12: 91.8
-  ps). The attempts cost the tree: own skew, port windows and hold-buffer
-  share, which passed in full-12, now miss (`signoff/pending`).
-- B0, b0-08: **SIGNOFF PASS** (29 checks) in the run with `--record` at
-  commit 665fd61. Setup is met (+12.0 ps at SS, func), as are data slew and
-  hold with 10 ps of uncertainty; in `make signoff` `slack` had failed only
-  on the pending row that b0-07's miss had left (since removed) and `record`
-  as for A0. B0's own scope check misses the 8% hold-buffer share (8.157%).
-  Its netlist passes the scan shift simulation through all 16 chains.
+- A0, full-13: `signoff run` gives **SIGNOFF PASS** (28 checks) in the run
+  with `--record` at commit 665fd61, which renewed `runs/signoff.csv`. Setup
+  is met with +5.7 ps and hold with +4.5 ps at the worst corners. The own
+  checks miss clock skew (114.8 ps), insertion delay, the rp_ and axi_ port
+  windows, the hold-buffer share (8.0%), utilization and the 60 ps slew on
+  every clock-network pin (80.8 ps at SS).
+- B0, b0-08: `signoff run` gives **SIGNOFF PASS** (29 checks) in the run
+  with `--record` at commit 665fd61. Setup is met (+12.0 ps at SS, func), as
+  are data slew and hold with 10 ps of uncertainty. The frozen tree carries
+  A0's misses, and B0's own scope check misses the 8% hold-buffer share
+  (8.157%). Its netlist passes the scan shift simulation through all 16
+  chains.
 
 ## Targets and measured figures
 
@@ -73,15 +77,17 @@ records are `runs/full-13.rst` and `runs/b0-08.rst`.
 | ECO touched cells | B0: at most 4% of A0's | | 3,339 of 100,007 (3.34%): 2,931 added, 408 resized, 99 moved, 0 removed | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), `checks/b0_scope.sh` |
 | ECO largest move | B0: 5 um | | 2.160 um | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), `checks/b0_scope.sh` |
 | Sign-off | SIGNOFF PASS | PASS, 28 checks (`--record` run, 665fd61) | PASS, 29 checks (`--record` run, 665fd61) | full-13, b0-08 |
+| Signed off | `SIGNOFF PASS` and every own check passes | no (own checks miss the targets marked missed) | no (the same, and B0's hold-buffer share) | full-13, b0-08 |
 | Release bars | `signoff run --release` | not run for full-13 (pass in full-10) | not run for b0-08 | not run (full-10's pass was at flow 832e942) |
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off: only
-`SIGNOFF PASS` from `signoff run signoff/douro_iommu.toml` (A0) and
-`signoff run signoff/douro_iommu_b0.toml` (B0) signs a revision off. It also
-uses OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
-KLayout, and rumur (Debian package, for `make model` only).
+The project needs the installed `signoff` command, which is its sign-off. A
+revision is signed off when `signoff run signoff/douro_iommu.toml` (A0) or
+`signoff run signoff/douro_iommu_b0.toml` (B0) gives `SIGNOFF PASS` and the
+own checks below pass on the same build. It also uses OpenROAD-flow-scripts
+with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, and rumur (Debian
+package, for `make model` only).
 
 ## Use
 
@@ -157,23 +163,16 @@ whole block.
 
 ## Open items and known weaknesses
 
-- Clock network slew (60 ps on every pin): missed in full-13 after three
-  attempts, and the attempts made the tree worse on other targets. The tree
-  stage splits on a placement estimate that reads routed clock nets up to
-  2.6 times too fast; the ECO's routed split is one round and its new
-  drivers load the nets above them; the gated net `_069852_` is behind the
-  kit's strongest gate. The many early leaves that the splits made took the
-  tree stage's leaf balancer from 655 to 2,080 buffers, with 1,232 more on
-  the global routes, and skew (114.8 ps), the rp_ and
-  axi_ port windows (28.3, 30.4 ps) and the hold-buffer share (8.0%), which
-  full-12 met, now miss, with insertion delay (495.5 ps) and utilization
-  (61.9%) (`signoff/pending`, `runs/full-13.rst`). B0's hold-buffer share
-  (8.157%) misses its scope limit of 8% for the same reason. full-12's tree
-  settings on the current RTL (run full-14, flow 990108d, `runs/full-14.rst`) did not
-  give full-12's figures back: skew 113.6 ps, rp_ window 35.8 ps, hold
-  buffers 7.2%, and A0 failed sign-off on the 50 ps port window. That flow
-  is kept outside the build as `flow/unused/full-14-tree.patch`; full-13
-  stays the layout of record.
+- The clock tree misses the 60 ps slew on every clock-network pin, skew,
+  insertion delay, the rp_ and axi_ port windows, the hold-buffer shares and
+  utilization, on A0 and on B0's frozen tree. The tree stage splits,
+  balances and repairs hold on a placement estimate that reads the slowly
+  routed clock nets as fast, so the leaves it delays arrive late on the
+  routed wires and hold repair grows with the skew. `signoff/pending` gives
+  each figure, its best and the attempts, and the runs are recorded in
+  `runs/`. The flow of run full-14 (full-12's tree settings on the current
+  RTL) is kept outside the build as `flow/unused/full-14-tree.patch`, which
+  runs as committed at 990108d.
 - A0 changed after release 1.0, so the hand-off views,
   `doc/integration.rst`'s latency and clock-to-output tables (full-07 and
   b0-06 figures) are not rebuilt from full-13; `make views` and

@@ -173,8 +173,9 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --def $(BUILD)/checked.def --config $(DESIGN_CONFIG) $(CHECK_ARGS)
 
 test-check-floorplan:
+	python3 tests/cases/write_layouts.py $(BUILD)/checks/layouts
 	scripts/expect_fail.sh "macro .* orientation R90" \
-		python3 scripts/check_floorplan.py --def tests/cases/rotated_macro.def --config $(DESIGN_CONFIG)
+		python3 scripts/check_floorplan.py --def $(BUILD)/checks/layouts/rotated_macro.def --config $(DESIGN_CONFIG)
 
 # The CI checks must reject a constraint that matches nothing.
 test-ci-checks: global_place

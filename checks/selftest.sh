@@ -6,6 +6,14 @@ cases=tests/cases/checks
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p build/checks/selftest
 
+# The DEF and SPEF inputs are written here from tests/cases/write_layouts.py.
+layouts=build/checks/selftest/layouts
+rm -rf "$layouts"
+if ! python3 tests/cases/write_layouts.py "$layouts"; then
+  echo "SELFTEST FAIL the test layouts could not be written"
+  exit 1
+fi
+
 missed=0
 
 # Each case must exit non-zero and print a line that matches the pattern.
@@ -32,7 +40,7 @@ expect_fail xprop_epoch_no_reset '^XPROP FAIL rp_wr_epoch = x+ at' \
 # The placed pair has its launch register 24 SLVT buffers behind the capture register's clock, two
 # named hold buffers and more cell area than core.
 expect_fail timing_targets_skewed '^TARGET clock_skew_ps [0-9.]+ 80 FAIL' \
-  env TARGETS_DB=$cases/timing_targets_skewed.def TARGETS_SDC=$cases/timing_targets_skewed.sdc \
+  env TARGETS_DB=$layouts/timing_targets_skewed.def TARGETS_SDC=$cases/timing_targets_skewed.sdc \
   TARGETS_LEF="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
   TARGETS_LIBERTY="$platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* $platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*" \
   TARGETS_INTERFACES=rp_ openroad -exit -no_splash -threads 2 checks/timing_targets.tcl
@@ -66,14 +74,14 @@ expect_fail reset_async_into_cfg '^RESET FAIL u_core_reset_in_cfg asserts asynch
 # six hold buffers. The good one resizes one, moves it 3.3 um and adds one hold buffer.
 b0_lef="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef"
 expect_fail b0_scope_bad '^TARGET b0_largest_move_um [0-9.]+ 5 FAIL' \
-  env B0_SCOPE_LEF="$b0_lef" checks/b0_scope.sh tests/cases/b0_scope_a0.def tests/cases/b0_scope_b0_bad.def
+  env B0_SCOPE_LEF="$b0_lef" checks/b0_scope.sh $layouts/b0_scope_a0.def $layouts/b0_scope_b0_bad.def
 for target in b0_touched_pct b0_removed_cells b0_hold_buffer_area_pct; do
   if ! grep -qE "^TARGET $target [0-9.]+ [0-9.]+ FAIL" build/checks/selftest/b0_scope_bad.log; then
     echo "SELFTEST MISS b0_scope_bad: $target did not fail"
     missed=$((missed + 1))
   fi
 done
-if env B0_SCOPE_LEF="$b0_lef" checks/b0_scope.sh tests/cases/b0_scope_a0.def tests/cases/b0_scope_b0_good.def \
+if env B0_SCOPE_LEF="$b0_lef" checks/b0_scope.sh $layouts/b0_scope_a0.def $layouts/b0_scope_b0_good.def \
     > build/checks/selftest/b0_scope_good.log 2>&1; then
   echo "SELFTEST PASS b0_scope_good: $(tail -1 build/checks/selftest/b0_scope_good.log)"
 else
@@ -88,18 +96,18 @@ slew_work=build/checks/selftest/clock_slew
 rm -rf "$slew_work"
 mkdir -p "$slew_work/long_net" "$slew_work/short_nets" "$slew_work/unannotated" "$slew_work/missing_corner"
 for corner in SS TT FF; do
-  cp $cases/clock_slew_long_net.spef "$slew_work/long_net/$corner.spef"
-  cp $cases/clock_slew_short_nets.spef "$slew_work/short_nets/$corner.spef"
-  cp $cases/clock_slew_unannotated.spef "$slew_work/unannotated/$corner.spef"
+  cp $layouts/clock_slew_long_net.spef "$slew_work/long_net/$corner.spef"
+  cp $layouts/clock_slew_short_nets.spef "$slew_work/short_nets/$corner.spef"
+  cp $layouts/clock_slew_unannotated.spef "$slew_work/unannotated/$corner.spef"
 done
 for corner in SS TT; do
-  cp $cases/clock_slew_short_nets.spef "$slew_work/missing_corner/$corner.spef"
+  cp $layouts/clock_slew_short_nets.spef "$slew_work/missing_corner/$corner.spef"
 done
 slew_env=(env CLOCK_SLEW_SDC=$cases/clock_slew_tree.sdc
   CLOCK_SLEW_LEF="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/fakeram7_128x64.lef")
 
 expect_fail clock_slew_long_net '^TARGET clock_slew_SS_ps [0-9.]+ 60 FAIL' \
-  "${slew_env[@]}" checks/clock_slew.sh $cases/clock_slew_long_net.def "$slew_work/long_net" "$slew_work/long_net/record"
+  "${slew_env[@]}" checks/clock_slew.sh $layouts/clock_slew_long_net.def "$slew_work/long_net" "$slew_work/long_net/record"
 for corner in TT FF; do
   if ! grep -qE "^TARGET clock_slew_${corner}_ps [0-9.]+ 60 FAIL" build/checks/selftest/clock_slew_long_net.log; then
     echo "SELFTEST MISS clock_slew_long_net: $corner did not fail"
@@ -112,12 +120,12 @@ if ! grep -q '^f3/CLK,clock_leaf,' "$slew_work/long_net/record/clock_slew_SS.csv
 fi
 
 expect_fail clock_slew_unannotated '^CLOCK_SLEW FAIL SS: 1 of 4 clock nets have no parasitics in SS.spef, first clock_gated' \
-  "${slew_env[@]}" checks/clock_slew.sh $cases/clock_slew_short_nets.def "$slew_work/unannotated" "$slew_work/unannotated/record"
+  "${slew_env[@]}" checks/clock_slew.sh $layouts/clock_slew_short_nets.def "$slew_work/unannotated" "$slew_work/unannotated/record"
 expect_fail clock_slew_missing_corner '^CLOCK_SLEW FAIL FF: missing parasitics .*/FF.spef' \
-  "${slew_env[@]}" checks/clock_slew.sh $cases/clock_slew_short_nets.def "$slew_work/missing_corner" "$slew_work/missing_corner/record"
+  "${slew_env[@]}" checks/clock_slew.sh $layouts/clock_slew_short_nets.def "$slew_work/missing_corner" "$slew_work/missing_corner/record"
 
 # The short placement must pass at every corner, or the failures above prove nothing.
-if "${slew_env[@]}" checks/clock_slew.sh $cases/clock_slew_short_nets.def "$slew_work/short_nets" "$slew_work/short_nets/record" \
+if "${slew_env[@]}" checks/clock_slew.sh $layouts/clock_slew_short_nets.def "$slew_work/short_nets" "$slew_work/short_nets/record" \
     > build/checks/selftest/clock_slew_short_nets.log 2>&1; then
   echo "SELFTEST PASS clock_slew_short_nets: $(tail -1 build/checks/selftest/clock_slew_short_nets.log)"
 else

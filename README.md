@@ -146,7 +146,8 @@ per item and fails on a miss or on any missing input.
 - `checks/b0_scope.sh A0 B0`: the ECO's largest move (5 um), its share of
   touched cells (4%), removed cells and the hold-buffer share (8%).
 - `checks/selftest.sh`: runs each check on its bad inputs in `tests/cases/`
-  and expects the failure.
+  and expects the failure. The small DEF placements and SPEF parasitics
+  among them are written at test time by `tests/cases/write_layouts.py`.
 - `scripts/eco_room.tcl`: free placement area within 5 um of every flop,
   for the B0 ECO (a report, not a check).
 

@@ -1,22 +1,23 @@
 # Test inputs
 
-Every file here is written by hand for the project's own checks, small enough to read, and is no
-build product of the flow. The DEF files are placements of a few dozen cells, not layouts of the
-design:
+Every file here is written by hand for the project's own checks and is small enough to read. The
+DEF placements and SPEF parasitics are not kept as files. `write_layouts.py OUTPUT_DIR` writes
+them at test time, `checks/selftest.sh` into `build/checks/selftest/layouts/` and
+`make test-check-floorplan` into `build/checks/layouts/`. They are placements of a few dozen
+cells and hand-set parasitics of a few nets, not layouts or extractions of the design.
 
-| File | Read by | What it holds |
+| Input | Read by | What it holds |
 |---|---|---|
-| `rotated_macro.def` | `make test-check-floorplan` | an SRAM placed R90, which `scripts/check_floorplan.py` must reject |
-| `b0_scope_a0.def` | `checks/selftest.sh` | a start placement for `checks/b0_scope.sh` |
-| `b0_scope_b0_good.def` | `checks/selftest.sh` | an ECO of it within B0's scope, which must pass |
-| `b0_scope_b0_bad.def` | `checks/selftest.sh` | an ECO of it over every scope limit, which must fail |
-| `checks/timing_targets_skewed.def` | `checks/selftest.sh` | a small placement on which `checks/timing_targets.sh` must fail |
+| `rotated_macro.def` (written) | `make test-check-floorplan` | an SRAM placed R90, which `scripts/check_floorplan.py` must reject |
+| `b0_scope_a0.def` (written) | `checks/selftest.sh` | a start placement for `checks/b0_scope.sh` |
+| `b0_scope_b0_good.def` (written) | `checks/selftest.sh` | an ECO of it within B0's scope, which must pass |
+| `b0_scope_b0_bad.def` (written) | `checks/selftest.sh` | an ECO of it over every scope limit, which must fail |
+| `timing_targets_skewed.def` (written) | `checks/selftest.sh` | a small placement on which `checks/timing_targets.sh` must fail |
+| `checks/timing_targets_skewed.sdc` | `checks/selftest.sh` | its clock and port constraints |
 | `unmatched_port.sdc` | `make test-ci-checks` | a constraint that matches no port, which the CI checks must reject |
-| `checks/clock_slew_long_net.def`, `.spef` | `checks/selftest.sh` | a clock net across the 252 um placement to a flop, on which `checks/clock_slew.sh` must fail at every corner |
-| `checks/clock_slew_short_nets.def`, `.spef` | `checks/selftest.sh` | a small tree with short nets, on which it must pass |
-| `checks/clock_slew_unannotated.spef` | `checks/selftest.sh` | parasitics that leave a clock net out, which it must reject |
+| `clock_slew_long_net.def`, `.spef` (written) | `checks/selftest.sh` | a clock net across the 252 um placement to a flop, on which `checks/clock_slew.sh` must fail at every corner |
+| `clock_slew_short_nets.def`, `.spef` (written) | `checks/selftest.sh` | a small tree with short nets, on which it must pass |
+| `clock_slew_unannotated.spef` (written) | `checks/selftest.sh` | parasitics that leave a clock net out, which it must reject |
 | `checks/clock_slew_tree.sdc` | `checks/selftest.sh` | the clock of both clock-slew placements |
-
-The SPEF files are hand-written parasitics of those few nets, not extracted from any layout.
 
 The other files under `checks/` are the inputs of the other own checks.

@@ -15,9 +15,9 @@ The picture is the routed A0 block of run full-13, with each clock net drawn
 as straight lines from its driver to its loads.
 
 **Neither revision is signed off.** Sign-off passes on both, but the own
-checks miss the targets that the table below marks missed. On A0 (full-13)
-`checks/timing_targets.sh` and `checks/clock_slew.sh` fail, and on B0
-(b0-08) `checks/b0_scope.sh` fails as well. Each miss is listed in
+checks miss the targets that the table below marks missed.
+`checks/timing_targets.sh` and `checks/clock_slew.sh` fail on A0 (full-13)
+and on B0 (b0-08), and `checks/b0_scope.sh` fails on B0. Each miss is listed in
 `signoff/pending` with its best figure, its cause and the attempts made.
 Hand-off goes on from full-13 and b0-08, the best routed databases. Run
 full-13 (`make signoff` from an empty build folder, flow 8a1c132, `eco/` of
@@ -34,16 +34,11 @@ open on data slew.
   fails on the RTL before the change and passes after it.
 - A0, full-13: `signoff run` gives **SIGNOFF PASS** (28 checks) in the run
   with `--record` at commit 665fd61, which renewed `runs/signoff.csv`. Setup
-  is met with +5.7 ps and hold with +4.5 ps at the worst corners. The own
-  checks miss clock skew (114.8 ps), insertion delay, the rp_ and axi_ port
-  windows, the hold-buffer share (8.0%), utilization and the 60 ps slew on
-  every clock-network pin (80.8 ps at SS).
+  is met with +5.7 ps and hold with +4.5 ps at the worst corners.
 - B0, b0-08: `signoff run` gives **SIGNOFF PASS** (29 checks) in the run
   with `--record` at commit 665fd61. Setup is met (+12.0 ps at SS, func), as
-  are data slew and hold with 10 ps of uncertainty. The frozen tree carries
-  A0's misses, and B0's own scope check misses the 8% hold-buffer share
-  (8.157%). Its netlist passes the scan shift simulation through all 16
-  chains.
+  are data slew and hold with 10 ps of uncertainty. Its netlist passes the
+  scan shift simulation through all 16 chains.
 
 ## Targets and measured figures
 

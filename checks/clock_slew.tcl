@@ -1,6 +1,6 @@
 proc stop {message} {
   if {[info exists ::corner]} {
-    set message "$::corner: $message"
+    set message "$::mode/$::corner: $message"
   }
   puts "CLOCK_SLEW FAIL $message"
   exit 1
@@ -28,6 +28,7 @@ proc files {name} {
   return $found
 }
 
+set mode        [setting CLOCK_SLEW_MODE]
 set corner      [setting CLOCK_SLEW_CORNER]
 set limit       [setting CLOCK_SLEW_LIMIT_PS 60]
 set listed_rows [setting CLOCK_SLEW_ROWS 20]
@@ -93,9 +94,12 @@ foreach library $libraries {
 }
 
 # CONSTRAINTS
-# Functional mode with the tree built, so that every clock is propagated and no pin takes the ideal
-# clock's transition.
-set ::SIGNOFF_MODE func
+# The mode's constraints with the tree built, so that every clock is propagated and no pin takes the
+# ideal clock's transition.
+if {$mode ni {func shift}} {
+  stop "unknown mode $mode"
+}
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 set sdc [setting CLOCK_SLEW_SDC]
 if {![file exists $sdc]} {
@@ -243,7 +247,7 @@ lassign [lindex $slews 0] worst_name worst_net worst_cell worst_slew
 # RECORD
 # Every pin over the limit, and at least the worst few, for the run record.
 file mkdir $record
-set csv [file join $record clock_slew_$corner.csv]
+set csv [file join $record clock_slew_${mode}_$corner.csv]
 set out [open $csv w]
 puts $out "pin,net,cell,slew_ps,limit_ps"
 foreach entry [lrange $slews 0 [expr {max($over, $listed_rows) - 1}]] {
@@ -252,10 +256,10 @@ foreach entry [lrange $slews 0 [expr {max($over, $listed_rows) - 1}]] {
 }
 close $out
 
-puts [format "NOTE %s: %d pins on %d clock nets and the ports %s, %d of them only on the timer's clock network, parasitics from %s" \
-  $corner [dict size $pins] [dict size $clock_nets] [join $ports ", "] $unmarked [file tail $spef]]
-puts [format "NOTE %s: worst %.1f ps at %s, %d pins over %s ps, listed in %s" $corner $worst_slew $worst_name $over \
+puts [format "NOTE %s/%s: %d pins on %d clock nets and the ports %s, %d of them only on the timer's clock network, parasitics from %s" \
+  $mode $corner [dict size $pins] [dict size $clock_nets] [join $ports ", "] $unmarked [file tail $spef]]
+puts [format "NOTE %s/%s: worst %.1f ps at %s, %d pins over %s ps, listed in %s" $mode $corner $worst_slew $worst_name $over \
   $limit $csv]
 set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
-puts [format "TARGET clock_slew_%s_ps %.1f %s %s" $corner $worst_slew $limit $verdict]
+puts [format "TARGET clock_slew_%s_%s_ps %.1f %s %s" $mode $corner $worst_slew $limit $verdict]
 exit [expr {$over > 0}]

@@ -106,25 +106,28 @@ done
 slew_env=(env CLOCK_SLEW_SDC=$cases/clock_slew_tree.sdc
   CLOCK_SLEW_LEF="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/fakeram7_128x64.lef")
 
-expect_fail clock_slew_long_net '^TARGET clock_slew_SS_ps [0-9.]+ 60 FAIL' \
+expect_fail clock_slew_long_net '^TARGET clock_slew_func_SS_ps [0-9.]+ 60 FAIL' \
   "${slew_env[@]}" checks/clock_slew.sh $layouts/clock_slew_long_net.def "$slew_work/long_net" "$slew_work/long_net/record"
-for corner in TT FF; do
-  if ! grep -qE "^TARGET clock_slew_${corner}_ps [0-9.]+ 60 FAIL" build/checks/selftest/clock_slew_long_net.log; then
-    echo "SELFTEST MISS clock_slew_long_net: $corner did not fail"
+for pair in func_TT func_FF shift_SS shift_TT shift_FF; do
+  if ! grep -qE "^TARGET clock_slew_${pair}_ps [0-9.]+ 60 FAIL" build/checks/selftest/clock_slew_long_net.log; then
+    echo "SELFTEST MISS clock_slew_long_net: $pair did not fail"
     missed=$((missed + 1))
   fi
 done
-if ! grep -q '^f3/CLK,clock_leaf,' "$slew_work/long_net/record/clock_slew_SS.csv" 2>/dev/null; then
+if ! grep -q '^f3/CLK,clock_leaf,' "$slew_work/long_net/record/clock_slew_func_SS.csv" 2>/dev/null; then
   echo "SELFTEST MISS clock_slew_long_net: the record does not list f3/CLK first"
   missed=$((missed + 1))
 fi
 
-expect_fail clock_slew_unannotated '^CLOCK_SLEW FAIL SS: 1 of 4 clock nets have no parasitics in SS.spef, first clock_gated' \
+expect_fail clock_slew_unannotated '^CLOCK_SLEW FAIL func/SS: 1 of 4 clock nets have no parasitics in SS.spef, first clock_gated' \
   "${slew_env[@]}" checks/clock_slew.sh $layouts/clock_slew_short_nets.def "$slew_work/unannotated" "$slew_work/unannotated/record"
-expect_fail clock_slew_missing_corner '^CLOCK_SLEW FAIL FF: missing parasitics .*/FF.spef' \
+expect_fail clock_slew_missing_corner '^CLOCK_SLEW FAIL func/FF: missing parasitics .*/FF.spef' \
   "${slew_env[@]}" checks/clock_slew.sh $layouts/clock_slew_short_nets.def "$slew_work/missing_corner" "$slew_work/missing_corner/record"
 
-# The short placement must pass at every corner, or the failures above prove nothing.
+expect_fail clock_slew_unknown_mode '^CLOCK_SLEW FAIL scan/SS: unknown mode scan' \
+  "${slew_env[@]}" CLOCK_SLEW_MODES=scan checks/clock_slew.sh $layouts/clock_slew_short_nets.def "$slew_work/short_nets" "$slew_work/unknown_mode/record"
+
+# The short placement must pass in every mode and at every corner, or the failures above prove nothing.
 if "${slew_env[@]}" checks/clock_slew.sh $layouts/clock_slew_short_nets.def "$slew_work/short_nets" "$slew_work/short_nets/record" \
     > build/checks/selftest/clock_slew_short_nets.log 2>&1; then
   echo "SELFTEST PASS clock_slew_short_nets: $(tail -1 build/checks/selftest/clock_slew_short_nets.log)"

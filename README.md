@@ -135,9 +135,10 @@ per item and fails on a miss or on any missing input.
   B0's final netlist.
 - `checks/clock_slew.sh DATABASE PARASITICS_DIR [RECORD_DIR]`: the slew at
   every pin of the clock network (every pin of a clock net, the clock ports)
-  at SS, TT and FF, each corner alone with its own Liberty and sign-off's
-  extracted wires, against the 60 ps clock limit. Sign-off's own clock check
-  reads register clock pins at TT only.
+  in func and shift mode at SS, TT and FF, each pair alone with the corner's
+  own Liberty and sign-off's extracted wires, against the SDC's 60 ps limit
+  on clock paths. Sign-off's own clock check reads register clock pins at TT
+  only.
 - `checks/b0_scope.sh A0 B0`: the ECO's largest move (5 um), its share of
   touched cells (4%), removed cells and the hold-buffer share (8%).
 - `checks/selftest.sh`: runs each check on its bad inputs in `tests/cases/`

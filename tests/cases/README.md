@@ -16,7 +16,7 @@ cells and hand-set parasitics of a few nets, not layouts or extractions of the d
 | `checks/timing_targets_skewed.sdc` | `checks/selftest.sh` | its clock and port constraints |
 | `unmatched_port.sdc` | `make test-ci-checks` | a constraint that matches no port, which the CI checks must reject |
 | `clock_slew_long_net.def`, `.spef` (written) | `checks/selftest.sh` | a clock net across the 252 um placement to a flop, on which `checks/clock_slew.sh` must fail in both modes at every corner |
-| `clock_slew_short_nets.def`, `.spef` (written) | `checks/selftest.sh` | a small tree with short nets, on which it must pass, and fail when asked for a mode that the SDC does not have |
+| `clock_slew_short_nets.def`, `.spef` (written) | `checks/selftest.sh` | a small tree with short nets, on which it must pass, and fail when asked for a mode other than func and shift |
 | `clock_slew_unannotated.spef` (written) | `checks/selftest.sh` | parasitics that leave a clock net out, which it must reject |
 | `checks/clock_slew_tree.sdc` | `checks/selftest.sh` | the clock of both clock-slew placements |
 

@@ -89,25 +89,42 @@ else
 		"cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb"
 endif
 
-# HOLD ON THE ROUTED ECO
-# The ECO stage's clock split changes the tree's arrivals after its hold repair has been judged, and
-# in full-13 its routed result read hold at -30.3 ps (l3_result[21]/SI). B0's round script then runs
-# with A0's constraints in func mode on the ECO's result: slew and hold repair with the clock nets
-# kept, and only the nets it changes routed again. A shift round after it in full-13 found nothing
-# to repair (hold +5.1 ps at the fast corner, no slew violation) and then stopped in repair_design
-# on a net without complete global routes (RSZ-0074), so shift mode is left to the sign-off's
-# reading. The ECO's own result is kept as 5_4_eco_result.odb, so that this stage starts from it
-# when only its own inputs change.
+# CLOCK SLEW AND HOLD ON THE ROUTED ECO
+# The ECO stage's clock split is one round, and its new drivers load the nets above them: in full-13
+# its routed result read 80.8 ps at SS at eco_clksplit_20/A, against the SDC's 60 ps on clock paths.
+# Up to three rounds of flow/eco_clock.tcl, each in a session of its own on the wires that the last
+# one routed, therefore resize the drivers of clock nets with a pin over 55 ps at SS and move slow
+# clock buffers towards their drivers, and route the nets they change. A round with nothing over
+# 55 ps changes nothing. The clock changes and the ECO's split change the tree's arrivals after its
+# hold repair has been judged (in full-13 the ECO's routed result read hold at -30.3 ps,
+# l3_result[21]/SI), so B0's round script then runs with A0's constraints in func mode: slew and
+# hold repair with the clock nets kept, and only the nets it changes routed again. A shift round
+# after it in full-13 found nothing to repair (hold +5.1 ps at the fast corner, no slew violation)
+# and then stopped in repair_design on a net without complete global routes (RSZ-0074), so shift
+# mode is left to the sign-off's reading. The ECO's own result is kept as 5_4_eco_result.odb, so
+# that this stage starts from it when only its own inputs change.
 OBJECTS = $(BUILD)/objects/asap7/douro_iommu/base
-ECO_HOLD_INPUTS = eco/b0.tcl eco/b0_procs.tcl flow/sdc/douro_iommu.sdc
+ECO_HOLD_INPUTS = flow/eco_clock.tcl eco/b0.tcl eco/b0_procs.tcl flow/sdc/douro_iommu.sdc
+ECO_CLOCK_ROUND = $$ORFS_MAKE $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl \
+	ECO_PROCS=$(CURDIR)/eco/b0_procs.tcl ECO_CLOCK_SDC=$(CURDIR)/flow/sdc/douro_iommu.sdc \
+	ECO_CLOCK_TARGET_PS=55 ECO_CLOCK_MOVE_UM=10
 ECO_HOLD_ROUND = $$ORFS_MAKE $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0.tcl \
 	B0_SDC=$(CURDIR)/flow/sdc/douro_iommu.sdc B0_ROUTE=touched
 
 eco_hold: eco
 	$(STAGE) eco_hold "$(ECO_HOLD_INPUTS)" $(RESULTS)/5_8_eco_hold_func.odb \
 		"{ [ -f $(RESULTS)/5_4_eco_result.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_result.odb; } && \
+		 $(ECO_CLOCK_ROUND) RUN_LOG_NAME_STEM=5_8_eco_clock_1 ECO_CLOCK_ROUND=1 \
+		   ECO_CLOCK_INPUT=$(RESULTS)/5_4_eco_result.odb ECO_CLOCK_SPEF=$(OBJECTS)/5_4_eco_routed.spef \
+		   ECO_CLOCK_OUTPUT=5_8_eco_clock_1.odb ECO_CLOCK_OUTPUT_SPEF=$(OBJECTS)/5_8_eco_clock_1.spef && \
+		 $(ECO_CLOCK_ROUND) RUN_LOG_NAME_STEM=5_8_eco_clock_2 ECO_CLOCK_ROUND=2 \
+		   ECO_CLOCK_INPUT=$(RESULTS)/5_8_eco_clock_1.odb ECO_CLOCK_SPEF=$(OBJECTS)/5_8_eco_clock_1.spef \
+		   ECO_CLOCK_OUTPUT=5_8_eco_clock_2.odb ECO_CLOCK_OUTPUT_SPEF=$(OBJECTS)/5_8_eco_clock_2.spef && \
+		 $(ECO_CLOCK_ROUND) RUN_LOG_NAME_STEM=5_8_eco_clock_3 ECO_CLOCK_ROUND=3 \
+		   ECO_CLOCK_INPUT=$(RESULTS)/5_8_eco_clock_2.odb ECO_CLOCK_SPEF=$(OBJECTS)/5_8_eco_clock_2.spef \
+		   ECO_CLOCK_OUTPUT=5_8_eco_clock_3.odb ECO_CLOCK_OUTPUT_SPEF=$(OBJECTS)/5_8_eco_clock_3.spef && \
 		 $(ECO_HOLD_ROUND) RUN_LOG_NAME_STEM=5_8_eco_hold_func B0_MODE=func \
-		   B0_INPUT=$(RESULTS)/5_4_eco_result.odb B0_SPEF=$(OBJECTS)/5_4_eco_routed.spef \
+		   B0_INPUT=$(RESULTS)/5_8_eco_clock_3.odb B0_SPEF=$(OBJECTS)/5_8_eco_clock_3.spef \
 		   B0_OUTPUT=5_8_eco_hold_func.odb B0_OUTPUT_SPEF=$(OBJECTS)/5_8_eco_hold_func.spef && \
 		 cp $(RESULTS)/5_8_eco_hold_func.odb $(RESULTS)/5_route.odb"
 

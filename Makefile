@@ -27,7 +27,7 @@ GRT_INPUTS          = flow/grt_pre.tcl flow/grt_post.tcl
 ECO_INPUTS          = flow/eco.tcl flow/eco_route.tcl flow/eco_choose.tcl flow/eco_swap.tcl
 FINAL_INPUTS        = flow/final_pre.tcl
 
-.PHONY: all synth floorplan global_place place cts grt route eco eco_hold final gds signoff a0-signoff power-sources ci-place ci-early check-floorplan test-check-floorplan test-ci-checks image clean
+.PHONY: all synth floorplan global_place place cts grt route eco eco_hold eco_setup final gds signoff a0-signoff power-sources ci-place ci-early check-floorplan test-check-floorplan test-ci-checks image clean
 
 all: gds
 
@@ -128,7 +128,25 @@ eco_hold: eco
 		   B0_OUTPUT=5_8_eco_hold_func.odb B0_OUTPUT_SPEF=$(OBJECTS)/5_8_eco_hold_func.spef && \
 		 cp $(RESULTS)/5_8_eco_hold_func.odb $(RESULTS)/5_route.odb"
 
-final: eco_hold
+# SETUP ON THE ROUTED HOLD RESULT
+# The clock rounds move arrivals, and in this flow's first run with them the slow corner's setup
+# slack went from +3.8 to -13.6 ps in the first round; the hold round protects setup but does not
+# repair it. B0's swap choice (eco/b0_choose.tcl) therefore runs with A0's constraints in func mode on
+# the hold round's routed result and its extracted wires, and chooses threshold-flavour swaps until
+# setup has a 12 ps margin; eco/b0_swap.tcl sets them in a session of its own, which keeps the wires.
+# A result with the margin gets no swap. The swap list and the cell record keep B0's names.
+ECO_SETUP_INPUTS = eco/b0_choose.tcl eco/b0_swap.tcl eco/b0_procs.tcl flow/sdc/douro_iommu.sdc
+ECO_SETUP_ARGS = B0_MODE=func B0_SDC=$(CURDIR)/flow/sdc/douro_iommu.sdc \
+	B0_INPUT=$(RESULTS)/5_8_eco_hold_func.odb B0_SPEF=$(OBJECTS)/5_8_eco_hold_func.spef
+
+eco_setup: eco_hold
+	$(STAGE) eco_setup "$(ECO_SETUP_INPUTS)" $(RESULTS)/5_9_eco_setup.odb \
+		"$$ORFS_MAKE run RUN_SCRIPT=$(CURDIR)/eco/b0_choose.tcl RUN_LOG_NAME_STEM=5_9_eco_setup_choose $(ECO_SETUP_ARGS) && \
+		 $$ORFS_MAKE run RUN_SCRIPT=$(CURDIR)/eco/b0_swap.tcl RUN_LOG_NAME_STEM=5_9_eco_setup_swap $(ECO_SETUP_ARGS) \
+		   B0_START=$(RESULTS)/5_8_eco_hold_func.odb B0_OUTPUT=5_9_eco_setup.odb && \
+		 cp $(RESULTS)/5_9_eco_setup.odb $(RESULTS)/5_route.odb"
+
+final: eco_setup
 	$(STAGE) final "$(FINAL_INPUTS)" $(RESULTS)/6_final.odb \
 		"$$ORFS_MAKE do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report"
 

@@ -9,9 +9,9 @@ inputs=$3
 result=$4
 command=$5
 
-order=(synth floorplan global_place place cts grt route eco eco_hold final gds)
+order=(synth floorplan global_place place cts grt route eco eco_hold eco_setup final gds)
 declare -A outputs=([synth]="1_*" [floorplan]="1_synth.* 2_*" [global_place]="3_1_* 3_2_* 3_3_*" [place]="3_4_* 3_5_* 3_place*"
-  [cts]="4_*" [grt]="5_1_* route.guide" [route]="5_2_* 5_3_* 5_route.sdc" [eco]="5_4_* 5_route.odb" [eco_hold]="5_8_*" [final]="6_1_* 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef" [gds]="6_final.gds 6_1_merged.gds")
+  [cts]="4_*" [grt]="5_1_* route.guide" [route]="5_2_* 5_3_* 5_route.sdc" [eco]="5_4_* 5_route.odb" [eco_hold]="5_8_*" [eco_setup]="5_9_* b0_swaps.txt b0_eco_cells.csv" [final]="6_1_* 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef" [gds]="6_final.gds 6_1_merged.gds")
 hashes=$build/hash
 mkdir -p "$hashes"
 

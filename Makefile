@@ -129,7 +129,7 @@ eco_hold: eco
 		 cp $(RESULTS)/5_8_eco_hold_func.odb $(RESULTS)/5_route.odb"
 
 # SETUP ON THE ROUTED HOLD RESULT
-# The clock rounds move arrivals, and in this flow's first run with them the slow corner's setup
+# The clock rounds move arrivals, and in run full-15 the slow corner's setup
 # slack went from +3.8 to -13.6 ps in the first round; the hold round protects setup but does not
 # repair it. B0's swap choice (eco/b0_choose.tcl) therefore runs with A0's constraints in func mode on
 # the hold round's routed result and its extracted wires, and chooses threshold-flavour swaps until

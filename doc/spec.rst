@@ -1018,10 +1018,14 @@ on the placement estimate gets a second driver for the far half of its loads,
 a long net with one load gets a buffer halfway, and a gate too weak for its
 net becomes ``ICGx8DC``. The routed wires read slower than that estimate, so
 the ECO on the routed database splits the clock nets that still read over
-50 ps. The register clock pins meet the 60 ps clock transition (48.3 ps at TT
-in run full-13). The rest of the clock network does not: the worst pin, the
-input of one of the ECO's clock drivers, reads 80.8 ps at SS in run full-13,
-and the 60 ps on every clock-network pin is listed as missed.
+50 ps. Its new drivers load the nets above them, so up to three rounds on
+the routed result then give the driver of each clock net with a pin over
+55 ps at SS the kit's strongest master of its kind (``BUFx24``,
+``ICGx8DC``) and move each slow clock buffer more than 10 um from its driver
+halfway towards it, routing the changed nets between rounds. Every pin of
+the clock network meets the 60 ps clock transition in both modes at every
+corner: 56.9 ps at worst (FF, a clock gate's clock input) in run full-15,
+48.8 ps at the register clock pins at TT.
 
 After the tree is built, the leaf drivers that are early against the 90th
 percentile of the leaves at the slow corner get delay buffers at their inputs.

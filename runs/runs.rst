@@ -360,3 +360,23 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations, DRC and LVS pass
      - 98,131 (A0, own target script)
      - 13,090.4 (A0)
+   * - full-15
+     - 2c19dbb (clock rounds on the routed ECO result resize clock drivers and move slow clock buffers towards them; setup stage of threshold swaps after the hold stage; clock check in both modes)
+     - ``make route`` and ``make signoff`` from an empty build folder: A0 SIGNOFF PASS (29 checks, ``record`` within its bounds); own targets: clock-network slew met (56.9 ps worst, both modes, every corner); skew 105.0, insertion 481.2, rp_/axi_ windows 29.7/39.4, hold buffers 8.0%, utilization 62.0% miss
+     - +12.8 (A0 sign-off, func SS)
+     - 0.0
+     - +4.9 (A0 sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 100,070 placed (A0)
+     - 13,278.0 (A0)
+   * - b0-09
+     - eco/ of a37b532 on full-15's A0, inside full-15
+     - B0 ECO to GDS (5,769 s beside A0's sign-off); B0 SIGNOFF FAIL on ``electrical`` (2 data pins over 110 ps, 140.7 ps at SS, every corner and mode) and ``record`` (touched share 3.32% against 3.44%); clock-network slew met (50.5 ps); scope misses the 8% hold-buffer share (8.140%)
+     - +12.0 (sign-off, func SS)
+     - 0.0
+     - +4.2 (sign-off, FF, 10 ps uncertainty)
+     - 0
+     - 0 router violations, DRC and LVS pass; 2 data pins over 110 ps
+     - 2,842 added, 380 resized, 104 moved (3.22% of A0's 100,081 cells)
+     - 13,608.4

@@ -1,0 +1,1 @@
+net,pin,slew_ps,change,cell,from,to

@@ -9,71 +9,74 @@ invalidations to devices and write-ordering waits. It is one flat ASAP7 block
 at 1.0 GHz with 11 SRAM macros. Two revisions are kept: A0 on the base targets,
 and B0, an ECO on A0's routed database for tighter hold and data slew.
 
-<img src="runs/full-13/routed_clock.png" width="560" alt="Routed block of run full-13 with its clock nets drawn from driver to loads">
+<img src="runs/full-15/routed_clock.png" width="560" alt="Routed block of run full-15 with its clock nets drawn from driver to loads">
 
-The picture is the routed A0 block of run full-13, with each clock net drawn
+The picture is the routed A0 block of run full-15, with each clock net drawn
 as straight lines from its driver to its loads.
 
-**Neither revision is signed off.** Sign-off passes on both, but the own
-checks miss the targets that the table below marks missed.
-`checks/timing_targets.sh` and `checks/clock_slew.sh` fail on A0 (full-13)
-and on B0 (b0-08), and `checks/b0_scope.sh` fails on B0. Each miss is listed in
-`signoff/pending` with its best figure, its cause and the attempts made.
-Hand-off goes on from full-13 and b0-08, the best routed databases. Run
-full-13 (`make signoff` from an empty build folder, flow 8a1c132, `eco/` of
-a37b532) is the current state, and no release has been marked from it.
-Version 1.0 was marked from commit 7a36180 (A0 from flow 832e942, B0 from
-`eco/` of ade5d23). It was not signed off either. Sign-off passed on its A0,
-but `checks/timing_targets.sh` failed there (full-08, full-10), and B0 was
-open on data slew.
+**Neither revision is signed off.** On A0, sign-off gives SIGNOFF PASS, but
+`checks/timing_targets.sh` misses the targets that the table below marks
+missed. On B0, sign-off gives SIGNOFF FAIL: two data pins are over B0's
+110 ps at every corner in both modes (Known issues below), and `record`
+finds the ECO's touched share moved from its recorded figure; the same
+target script and `checks/b0_scope.sh` miss there too. Every pin of the
+clock network now meets the SDC's 60 ps on clock paths, in both modes and
+at every corner, on A0 and on B0 (56.9 and 50.5 ps at worst). Run full-15 (`make route`, then
+`make signoff` at commit 2c19dbb, from an empty build folder; B0 is b0-09,
+`eco/` of a37b532 on full-15's A0) is the current state, and no release has
+been marked from it. Version 1.0 was marked from commit 7a36180 (A0 from
+flow 832e942, B0 from `eco/` of ade5d23). It was not signed off either.
+Sign-off passed on its A0, but `checks/timing_targets.sh` failed there
+(full-08, full-10), and B0 was open on data slew.
 
-- RTL: a walk completion's stale state now rides with it from its grant to
-  L5, so a wait no longer closes its epoch while a stale completion and the
-  write behind it are in the pipeline after the 4-bit invalidation count
-  has wrapped (16, 32 or 48 bumps). Review case 9 of `test=review_cases`
-  fails on the RTL before the change and passes after it.
-- A0, full-13: `signoff run` gives **SIGNOFF PASS** (28 checks) in the run
-  with `--record` at commit 665fd61, which renewed `runs/signoff.csv`. Setup
-  is met with +5.7 ps and hold with +4.5 ps at the worst corners.
-- B0, b0-08: `signoff run` gives **SIGNOFF PASS** (29 checks) in the run
-  with `--record` at commit 665fd61. Setup is met (+12.0 ps at SS, func), as
-  are data slew and hold with 10 ps of uncertainty. Its netlist passes the
-  scan shift simulation through all 16 chains.
+- Clock network: after the ECO stage, up to three rounds on the routed
+  wires give the driver of each clock net with a pin over 55 ps at SS the
+  kit's strongest master of its kind and move its slow clock buffers
+  halfway towards it (`flow/eco_clock.tcl`), and a setup stage after the
+  hold stage swaps threshold flavours to a 12 ps margin. The worst
+  clock-network pin went from 80.8 ps (full-13) to 56.9 ps.
+- A0, full-15: `signoff run` gives **SIGNOFF PASS** (29 checks, `record`
+  within its bounds) in `make signoff` at commit 2c19dbb. Setup is met with
+  +12.8 ps and hold with +4.9 ps at the worst corners.
+- B0, b0-09: `signoff run` gives **SIGNOFF FAIL** (28 passed; `electrical`
+  and `record` failed) in the same command. Setup is met (+12.0 ps at SS,
+  func) and hold with 10 ps of uncertainty (+4.2 ps at FF). Its netlist
+  passes the scan shift simulation through all 16 chains.
 
 ## Targets and measured figures
 
-A0 figures are from full-13's `make signoff` (flow 8a1c132) and the own
-scripts in it; B0 figures from b0-08 (`eco/` of a37b532 on full-13's A0)
+A0 figures are from full-15's `make signoff` (flow 2c19dbb) and the own
+scripts in it; B0 figures from b0-09 (`eco/` of a37b532 on full-15's A0)
 in the same command. Sign-off's figures are in each run's `report.json`; the
-records are `runs/full-13.rst` and `runs/b0-08.rst`.
+records are `runs/full-15.rst` and `runs/b0-09.rst`.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
-| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | sign-off `bench`, full-13 and b0-08 |
-| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | sign-off `bench`, full-13 and b0-08 |
-| Cells | about 50,000 (ceiling 100,000 at synthesis) | 73,309 at synthesis; 99,996 placed cells | 102,927 placed cells (2,931 added) | full-13, b0-08 |
-| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,425 um2) | unchanged (frozen check) | full-13, b0-08 |
-| Utilization | sized at 52% (own target 60%) | 61.9% routed (missed) | 62.7% (missed) | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own check |
-| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +5.7 ps, TT +108.5, FF +162.3; shift SS +431.0, TT +596.6, FF +691.2 | met: func SS +12.0 ps, TT +115.5, FF +166.0; shift SS +430.4, TT +595.7, FF +690.3 | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off `slack` |
-| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +16.5 / +9.7 / +4.5 ps, both modes | met: +16.4 / +8.9 / +4.5 ps, both modes | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off `slack` |
-| Data slew | 150 ps / 110 ps | met at every corner | met at every corner and mode | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off `electrical` |
-| Clock slew, register clock pins at TT | 60 ps | met (48.3 ps) | met (49.9 ps), frozen tree | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off `clocks` |
-| Clock slew, every clock-network pin at SS, TT and FF | 60 ps | **missed**: 80.8 / 77.6 / 77.5 ps, 11 / 6 / 6 pins over | **missed**: 79.0 / 75.9 / 75.9 ps, 10 / 6 / 5 pins over | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), `checks/clock_slew.sh` |
-| Clock skew | 80 ps | 114.8 ps (missed; sign-off's own figure 79.5 ps) | 115.1 ps (missed), frozen tree | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own check with sign-off SS parasitics |
-| Insertion delay | 350 ps | 495.5 ps (missed) | 493.6 ps (missed) | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own check |
-| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 28.3, axi_ 30.4 (missed), cfg_ 11.8 ps; sign-off passes (46.6 ps) | own rp_ 27.1, axi_ 30.5 (missed), cfg_ 11.7 ps; sign-off passes | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own check, sign-off `clocks` |
-| Hold buffers | 6% / 8% of cell area | 8.0% (missed) | 8.2% (missed) | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own checks |
-| SLVT share | at most 32% of cells | 6.2% | 6.3% | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), own check |
-| Static IR drop | 2% per rail | 1.37% worst rail | 1.37% worst rail | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off `ir` |
-| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | 0; DRC pass; LVS pass | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off |
-| Equivalence | ECO result equals A0's netlist | `equiv` and `rtl` pass | `equiv` passes; `frozen` (clock tree, logic, ports, pins, outline) passes | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off |
-| Scan shift | every chain | 16 chains pass | 16 chains pass | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), `checks/scan_shift/run.sh` |
-| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), sign-off |
-| ECO touched cells | B0: at most 4% of A0's | | 3,339 of 100,007 (3.34%): 2,931 added, 408 resized, 99 moved, 0 removed | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), `checks/b0_scope.sh` |
-| ECO largest move | B0: 5 um | | 2.160 um | full-13 and b0-08 (flow 8a1c132, `eco/` of a37b532), `checks/b0_scope.sh` |
-| Sign-off | SIGNOFF PASS | PASS, 28 checks (`--record` run, 665fd61) | PASS, 29 checks (`--record` run, 665fd61) | full-13, b0-08 |
-| Signed off | `SIGNOFF PASS` and every own check passes | no (own checks miss the targets marked missed) | no (the same, and B0's hold-buffer share) | full-13, b0-08 |
-| Release bars | `signoff run --release` | not run for full-13 (pass in full-10) | not run for b0-08 | not run (full-10's pass was at flow 832e942) |
+| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | sign-off `bench`, full-15 and b0-09 |
+| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | sign-off `bench`, full-15 and b0-09 |
+| Cells | about 50,000 (ceiling 100,000 at synthesis) | 73,309 at synthesis; 100,070 placed cells | 102,912 placed cells (2,842 added) | full-15, b0-09 |
+| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,425 um2) | unchanged (frozen check) | full-15, b0-09 |
+| Utilization | sized at 52% (own target 60%) | 62.0% routed (missed) | 62.7% (missed) | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own check |
+| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +12.8 ps, TT +121.2, FF +175.0; shift SS +431.2, TT +596.7, FF +691.2 | met: func SS +12.0 ps, TT +118.4, FF +175.8; shift SS +416.3, TT +591.8, FF +690.3 | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off `slack` |
+| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +20.1 / +10.2 / +4.9 ps, both modes | met: +21.2 / +10.9 / +4.2 ps, both modes | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off `slack` |
+| Data slew | 150 ps / 110 ps | met at every corner and mode (132.2 ps at SS) | **missed**: 2 pins over at every corner and mode, 140.7 ps at SS (Known issues) | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off `electrical` |
+| Clock slew, register clock pins at TT | 60 ps | met (48.8 ps) | met (49.1 ps), frozen tree | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off `clocks` |
+| Clock slew, every clock-network pin, func and shift, at SS, TT and FF | 60 ps | met: 55.8 / 54.7 / 56.9 ps, both modes | met: 50.5 / 49.1 / 50.5 ps, both modes, frozen tree | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), `checks/clock_slew.sh` |
+| Clock skew | 80 ps | 105.0 ps (missed; sign-off's own figure 68.8 ps) | 102.6 ps (missed), frozen tree | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own check with sign-off SS parasitics |
+| Insertion delay | 350 ps | 481.2 ps (missed) | 478.9 ps (missed) | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own check |
+| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 29.7, axi_ 39.4 (missed), cfg_ 11.5 ps; sign-off passes (35.4 ps) | own rp_ 28.5, axi_ 37.9 (missed), cfg_ 10.3 ps; sign-off passes (36.0 ps) | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own check, sign-off `clocks` |
+| Hold buffers | 6% / 8% of cell area | 8.0% (missed) | 8.1% (missed) | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own checks |
+| SLVT share | at most 32% of cells | 6.3% | 6.4% | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own check |
+| Static IR drop | 2% per rail | 1.37% worst rail | 1.37% worst rail | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off `ir` |
+| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | 0; DRC pass; LVS pass | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off |
+| Equivalence | ECO result equals A0's netlist | `equiv` and `rtl` pass | `equiv` passes; `frozen` (clock tree, logic, ports, pins, outline) passes | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off |
+| Scan shift | every chain | 16 chains pass | 16 chains pass | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), `checks/scan_shift/run.sh` |
+| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off |
+| ECO touched cells | B0: at most 4% of A0's | | 3,222 of 100,081 (3.22%): 2,842 added, 380 resized, 104 moved, 0 removed | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), `checks/b0_scope.sh` |
+| ECO largest move | B0: 5 um | | 2.160 um | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), `checks/b0_scope.sh` |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | FAIL: `electrical` (data slew) and `record` (touched share 3.32% against 3.44% recorded) | full-15, b0-09 (`make signoff`, 2c19dbb) |
+| Signed off | `SIGNOFF PASS` and every own check passes | no (own checks miss the targets marked missed) | no (sign-off fails; the own misses as A0's, and B0's hold-buffer share) | full-15, b0-09 |
+| Release bars | `signoff run --release` | not run for full-15 (pass in full-10) | not run for b0-09 | not run (full-10's pass was at flow 832e942) |
 
 ## Tools
 
@@ -89,7 +92,7 @@ package, for `make model` only).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing test: lock, design, bench, coverage and mutants, the flow through global placement with its checks, sign-off's early checks, and the project's own checks |
-| `make gds` | A0: synthesis, floorplan, placement, clock tree, global route with repair, detailed route, the ECO stage on the routed database, the hold stage after it, fill and GDS in `build/` |
+| `make gds` | A0: synthesis, floorplan, placement, clock tree, global route with repair, detailed route, the ECO stage on the routed database, the hold stage after it (clock-slew rounds, then hold repair), the setup stage (threshold swaps), fill and GDS in `build/` |
 | `make b0-gds` | B0: the ECO of `eco/b0.tcl` on A0's final database, in `build/b0/` |
 | `make signoff` | rebuilds A0 and B0 to GDS, runs `signoff run` on both configurations, then the project's own checks on both |
 | `make views`, `make views-b0` | the hand-off views of each revision in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
@@ -158,11 +161,38 @@ whole block.
   timing reports per mode and corner, for run records (a report, not a check;
   it stops on a report without paths).
 
+## Known issues
+
+Items that break the kit's rules or the specification's limits and that
+sign-off's own verdict does not show, by the name that an electrical check
+gives them (`NAME:electrical:slew/MODE/CORNER`). Sign-off's `electrical`
+items of that name read the data pins against 150 ps (A0) or 110 ps (B0);
+they do not read the clock-network pins against the SDC's 60 ps on clock
+paths (run full-13's `electrical` passed with eleven clock-network pins
+over it at SS),
+so `checks/clock_slew.sh` reads those in the same six mode and corner pairs.
+
+- `douro_iommu_b0:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
+  `slew/shift/SS`, `slew/shift/TT`, `slew/shift/FF`: **missed** in b0-09
+  (`eco/` of a37b532 on full-15's A0). Two data pins are over B0's 110 ps
+  in every pair: `_112443_/A2` 140.7 / 125.5 / 118.7 ps at SS / TT / FF and
+  `_112445_/C` 140.6 / 125.5 / 118.7 ps, in both modes. Both are loads of
+  `wire52897`, a buffer that B0's func round added; B0's last slew step, in
+  the swap choice, may only swap threshold flavours, and changing that
+  buffer from L to SL left the two pins over (the step's own timing counted
+  2 slew violations after it). Sign-off shows this miss (SIGNOFF FAIL on
+  `electrical`); it is not on the pending list. b0-08, the same `eco/` on
+  full-13's A0, met data slew.
+- The clock-network part of the same items, on A0 and B0: met in full-15
+  and b0-09 in all six pairs (table above).
+- `douro_iommu:electrical:slew/*`: data pins met in full-15 (132.2 ps at
+  SS, 150 ps limit).
+
 ## Open items and known weaknesses
 
-- The clock tree misses the 60 ps slew on every clock-network pin, skew,
-  insertion delay, the rp_ and axi_ port windows, the hold-buffer shares and
-  utilization, on A0 and on B0's frozen tree. The tree stage splits,
+- The clock tree misses skew, insertion delay, the rp_ and axi_ port
+  windows, the hold-buffer shares and utilization, on A0 and on B0's frozen
+  tree. The tree stage splits,
   balances and repairs hold on a placement estimate that reads the slowly
   routed clock nets as fast, so the leaves it delays arrive late on the
   routed wires and hold repair grows with the skew. `signoff/pending` gives
@@ -172,7 +202,7 @@ whole block.
   runs as committed at 990108d.
 - A0 changed after release 1.0, so the hand-off views,
   `doc/integration.rst`'s latency and clock-to-output tables (full-07 and
-  b0-06 figures) are not rebuilt from full-13; `make views` and
+  b0-06 figures) are not rebuilt from full-15; `make views` and
   `make views-b0` write the views.
 - The split of long clock nets is written three times:
   `flow/cts_balance.tcl` (the tree stage, on the placement estimate, in
@@ -187,11 +217,21 @@ whole block.
   routes the touched-only routing had left incomplete, after finding nothing
   to repair. The ECO stage only reports hold after its own routing, and the
   hold stage repairs it. Shift-mode hold after the hold stage stands on
-  sign-off's reading (+4.5 ps at FF).
-- Far-placed ECO cells: 290 of b0-08's new cells stand more than 5 um from
-  where repair put them (b0-07: 197, `runs/b0-07/placed_far.csv`), most of
-  them moved out of a macro on purpose. A0's free area near every flop
-  (`scripts/eco_room.tcl`) was measured on full-10's A0, not on full-13's.
+  sign-off's reading (+4.9 ps at FF in full-15). A0's setup stage runs B0's
+  swap choice and swap step (`eco/b0_choose.tcl`, `eco/b0_swap.tcl`) with
+  A0's constraints, and their swap list and cell record keep B0's names
+  (`b0_swaps.txt`, `b0_eco_cells.csv` in A0's results folder).
+- A clock round of the hold stage whose pins over 55 ps admit no change
+  still takes the fill out and puts it back, runs the router and extracts
+  the wires: round 3 of full-15 (one pin, a gate's clock input on a net
+  whose driver is already BUFx24) took 10 minutes and changed nothing.
+  The rounds have no other change for such a pin, so it stays where the
+  last change left it (56.9 ps at FF in full-15, under the 60 ps limit).
+- Far-placed ECO cells: 263 of b0-09's new cells stand more than 5 um from
+  where repair put them (174, 46, 35, 7 and 1 in its five placing steps;
+  b0-07: 197, `runs/b0-07/placed_far.csv`), most of them moved out of a
+  macro on purpose. A0's free area near every flop (`scripts/eco_room.tcl`)
+  was measured on full-10's A0, not on full-15's.
 - A0's ECO routes every signal net again from its guides (full-06), and so
   does B0's func round: with A0's other wires kept, the router stopped on
   DRT-1231 (b0-01, b0-04) or ended with 875 violations that 60 passes did not
@@ -222,7 +262,10 @@ whole block.
 - CI time depends on the CI machine: 810 s at 1bbcefa, within the aim of
   20 minutes, but 1,788 s at eb0ae97 with the same flow stages.
 - `make signoff` from a clean checkout took 4 h 5 min in full-11 (3 h 56
-  min in full-10) on this machine, and about 8.5 hours on full-09's slower
+  min in full-10) on this machine; full-15, with the clock rounds and the
+  setup stage, took 5 h 3 min from an empty build folder to B0's last own
+  check (`make route`, then `make signoff`, which was restarted once after
+  the hold stage for the new setup stage), and about 8.5 hours on full-09's slower
   one, where it could not end within a working session.
 - 48 net names of A0's netlist, DEF and SPEF carry the path of the checkout
   that synthesised them (Yosys names the results of a function in

@@ -4,12 +4,14 @@ Nothing here is read by `make`, by the sign-off or by CI.
 
 ## `full-14-tree.patch`
 
-The flow of run full-14, kept as a patch against the current flow (that of
-full-13). It runs as committed at 990108d; `git apply
-flow/unused/full-14-tree.patch` puts it back on the current tree. The patch
-was written by `git diff` from the current flow to the flow of 990108d, for
-`Makefile`, `scripts/stage.sh`, `flow/cts_balance.tcl`, `flow/cts_post.tcl`
-and `flow/eco.tcl`.
+The flow of run full-14, kept as a patch against the flow of full-13
+(8a1c132). It runs as committed at 990108d. The patch was written by
+`git diff` from full-13's flow to the flow of 990108d, for `Makefile`,
+`scripts/stage.sh`, `flow/cts_balance.tcl`, `flow/cts_post.tcl` and
+`flow/eco.tcl`. On the flow of full-15 its `Makefile` and `scripts/stage.sh`
+parts no longer apply (`git apply --check` fails there), since full-15
+added the clock rounds and the setup stage; the other three files' parts
+do.
 
 What it changes:
 

@@ -163,17 +163,20 @@ whole block.
 
 ## Known issues
 
-Items that break the kit's rules or the specification's limits and that
-sign-off's own verdict does not show, by the name that an electrical check
-gives them (`NAME:electrical:slew/MODE/CORNER`). Sign-off's `electrical`
-items of that name read the data pins against 150 ps (A0) or 110 ps (B0);
-they do not read the clock-network pins against the SDC's 60 ps on clock
-paths (run full-13's `electrical` passed with eleven clock-network pins
-over it at SS),
-so `checks/clock_slew.sh` reads those in the same six mode and corner pairs.
+The slew items of the electrical check, by their names
+(`NAME:electrical:slew/MODE/CORNER`), against the kit's rules and the
+specification's limits. Sign-off's `electrical` items of those names read
+the data pins against 150 ps (A0) or 110 ps (B0); they do not read the
+clock-network pins against the SDC's 60 ps on clock paths (run full-13's
+`electrical` passed with eleven clock-network pins over it at SS), so
+`checks/clock_slew.sh` reads those in the same six mode and corner pairs.
 
-- `douro_iommu_b0:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
-  `slew/shift/SS`, `slew/shift/TT`, `slew/shift/FF`: **missed** in b0-09
+- `douro_iommu_b0:electrical:slew/func/SS`,
+  `douro_iommu_b0:electrical:slew/func/TT`,
+  `douro_iommu_b0:electrical:slew/func/FF`,
+  `douro_iommu_b0:electrical:slew/shift/SS`,
+  `douro_iommu_b0:electrical:slew/shift/TT`,
+  `douro_iommu_b0:electrical:slew/shift/FF`: **missed** in b0-09
   (`eco/` of a37b532 on full-15's A0). Two data pins are over B0's 110 ps
   in every pair: `_112443_/A2` 140.7 / 125.5 / 118.7 ps at SS / TT / FF and
   `_112445_/C` 140.6 / 125.5 / 118.7 ps, in both modes. Both are loads of
@@ -185,8 +188,8 @@ so `checks/clock_slew.sh` reads those in the same six mode and corner pairs.
   full-13's A0, met data slew.
 - The clock-network part of the same items, on A0 and B0: met in full-15
   and b0-09 in all six pairs (table above).
-- `douro_iommu:electrical:slew/*`: data pins met in full-15 (132.2 ps at
-  SS, 150 ps limit).
+- `douro_iommu:electrical:slew/func/SS` to `slew/shift/FF`: data pins met
+  in full-15 (132.2 ps at SS, 150 ps limit).
 
 ## Open items and known weaknesses
 

@@ -1024,8 +1024,8 @@ the routed result then give the driver of each clock net with a pin over
 ``ICGx8DC``) and move each slow clock buffer more than 10 um from its driver
 halfway towards it, routing the changed nets between rounds. Every pin of
 the clock network meets the 60 ps clock transition in both modes at every
-corner: 56.9 ps at worst (FF, a clock gate's clock input) in run full-15,
-48.8 ps at the register clock pins at TT.
+corner: 56.9 ps at worst (FF, a clock gate's clock input) in run full-15
+(flow 2c19dbb), 48.8 ps at the register clock pins at TT.
 
 After the tree is built, the leaf drivers that are early against the 90th
 percentile of the leaves at the slow corner get delay buffers at their inputs.

@@ -51,6 +51,13 @@ Steps
        (``place31946``)
      - 3,339 of 100,007 (3.34%)
 
+.. image:: b0-09/b0_eco.png
+   :width: 700
+
+The picture marks the 3,222 touched cells on B0's final placement (``make
+image IMAGE_STAGE=6_final IMAGE_RESULTS=build/b0/results/...
+IMAGE_HIGHLIGHT=.../b0_eco_cells.csv``).
+
 Sign-off
 --------
 

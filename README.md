@@ -18,7 +18,8 @@ as straight lines from its driver to its loads.
 `checks/timing_targets.sh` misses the targets that the table below marks
 missed. On B0, sign-off gives SIGNOFF FAIL: two data pins are over B0's
 110 ps at every corner in both modes (Known issues below), and `record`
-finds the ECO's touched share moved from its recorded figure; the same
+finds the ECO's touched share moved from its recorded figure (listed in
+`signoff/pending`); the same
 target script and `checks/b0_scope.sh` miss there too. Every pin of the
 clock network now meets the SDC's 60 ps on clock paths, in both modes and
 at every corner, on A0 and on B0 (56.9 and 50.5 ps at worst). Run full-15 (`make route`, then
@@ -34,7 +35,8 @@ Sign-off passed on its A0, but `checks/timing_targets.sh` failed there
   kit's strongest master of its kind and move its slow clock buffers
   halfway towards it (`flow/eco_clock.tcl`), and a setup stage after the
   hold stage swaps threshold flavours to a 12 ps margin. The worst
-  clock-network pin went from 80.8 ps (full-13) to 56.9 ps.
+  clock-network pin went from 80.8 ps (full-13, flow 8a1c132) to 56.9 ps
+  (full-15, flow 2c19dbb).
 - A0, full-15: `signoff run` gives **SIGNOFF PASS** (29 checks, `record`
   within its bounds) in `make signoff` at commit 2c19dbb. Setup is met with
   +12.8 ps and hold with +4.9 ps at the worst corners.
@@ -212,7 +214,11 @@ clock-network pins against the SDC's 60 ps on clock paths (run full-13's
   rounds), `flow/eco.tcl` (the ECO stage, on the routed wires, one round,
   the first driver left in place) and `scripts/clock_split_estimate.tcl` (a
   report). Joining them changes the tree stage's inputs and reruns A0 from
-  there.
+  there. The hold stage's clock rounds (`flow/eco_clock.tcl`) then move the
+  ECO's new drivers, which `flow/eco.tcl` places at the centre of the loads
+  they take over, halfway back towards the driver of their input (round 1
+  of full-15 moved `eco_clksplit_20` by 117.7 um); placing them so in
+  `flow/eco.tcl` would mend that at its source, and reruns A0's ECO stage.
 - A0's hold stage runs B0's round script (`eco/b0.tcl`) with A0's
   constraints, so A0's netlist holds hold buffers named `b0_hold_*`, and
   A0's own target script counts them. It runs in func mode only: a shift

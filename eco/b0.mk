@@ -8,7 +8,11 @@
 # again on the routed wires and routes the nets it changes; eco/b0_setup.tcl, in func mode, takes
 # the ECO's own buffers off the paths that miss setup and sizes cells up there, and routes the nets
 # it changes; eco/b0_choose.tcl then chooses in func mode the threshold-flavour swaps that setup and
-# slew still need, and eco/b0_swap.tcl sets them in a session of its own, which keeps the wires. B0 builds in a work folder of its own, and A0's
+# slew still need, and eco/b0_swap.tcl sets them in a session of its own, which keeps the wires.
+# In a stage of its own, eco/b0_slew.tcl then repairs, in three sessions (func, shift, func), the slew that the extracted
+# wires still put over the limit, by buffers and resizing, and routes the nets it changes; the last
+# session stops the ECO with an error, and B0 writes no result, while any pin is over the limit in
+# either mode at either of the ECO's corners. B0 builds in a work folder of its own, and A0's
 # results stay as they are.
 B0_BUILD   = $(BUILD)/b0
 B0_RESULTS = $(B0_BUILD)/results/asap7/douro_iommu/base
@@ -18,14 +22,16 @@ B0_ORFS    = $$ORFS_MAKE WORK_HOME=$(B0_BUILD) B0_START=$(RESULTS)/6_final.odb \
 B0_ROUND   = $(B0_ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0.tcl
 B0_POST    = $(B0_ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0_post.tcl
 B0_SETUP   = $(B0_ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0_setup.tcl
+B0_SLEW    = $(B0_ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0_slew.tcl
 
-# A0's own final stage record stands for its database, so B0 runs again whenever A0 changes.
-B0_INPUTS = eco/b0.mk eco/b0.tcl eco/b0_procs.tcl eco/b0_post.tcl eco/b0_setup.tcl eco/b0_choose.tcl eco/b0_swap.tcl flow/sdc/douro_iommu_b0.sdc flow/sdc/douro_iommu.sdc $(BUILD)/hash/final
+# A0's own final stage record stands for its database, so B0 runs again whenever A0 changes. The
+# stage's command carries every setting of this file that it uses.
+B0_INPUTS = eco/b0.tcl eco/b0_procs.tcl eco/b0_post.tcl eco/b0_setup.tcl eco/b0_choose.tcl eco/b0_swap.tcl flow/sdc/douro_iommu_b0.sdc flow/sdc/douro_iommu.sdc $(BUILD)/hash/final
 
-.PHONY: b0 b0-gds b0-signoff
+.PHONY: b0 b0_slew b0-gds b0-signoff
 
 b0: final
-	$(STAGE) b0 "$(B0_INPUTS)" $(B0_RESULTS)/6_final.odb \
+	$(STAGE) b0 "$(B0_INPUTS)" $(B0_RESULTS)/b0_swapped.odb \
 		"$(B0_ROUND) RUN_LOG_NAME_STEM=b0_1_func B0_MODE=func B0_ROUTE=all B0_INPUT=$(RESULTS)/6_final.odb \
 		   B0_SPEF=$(RESULTS)/6_final.spef B0_OUTPUT=b0_1_func.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_1_func.spef && \
 		 $(B0_ROUND) RUN_LOG_NAME_STEM=b0_2_shift B0_MODE=shift B0_ROUTE=touched B0_INPUT=$(B0_RESULTS)/b0_1_func.odb \
@@ -42,13 +48,29 @@ b0: final
 		 $(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_choose.tcl RUN_LOG_NAME_STEM=b0_6_choose B0_MODE=func \
 		   B0_INPUT=$(B0_RESULTS)/b0_setup.odb B0_SPEF=$(B0_OBJECTS)/b0_setup.spef && \
 		 $(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0_swap.tcl RUN_LOG_NAME_STEM=b0_7_swap B0_MODE=func \
-		   B0_INPUT=$(B0_RESULTS)/b0_setup.odb B0_SPEF=$(B0_OBJECTS)/b0_setup.spef B0_OUTPUT=6_1_fill.odb && \
+		   B0_INPUT=$(B0_RESULTS)/b0_setup.odb B0_SPEF=$(B0_OBJECTS)/b0_setup.spef B0_OUTPUT=b0_swapped.odb"
+
+# LAST SLEW REPAIR
+# A stage of its own, so that a change to it starts from the swap step's result.
+B0_SLEW_INPUTS = eco/b0_slew.tcl eco/b0_procs.tcl flow/sdc/douro_iommu_b0.sdc flow/sdc/douro_iommu.sdc $(BUILD)/hash/b0
+
+b0_slew: b0
+	$(STAGE) b0_slew "$(B0_SLEW_INPUTS)" $(B0_RESULTS)/6_final.odb \
+		"$(B0_SLEW) RUN_LOG_NAME_STEM=b0_8_slew_func B0_MODE=func \
+		   B0_INPUT=$(B0_RESULTS)/b0_swapped.odb B0_SPEF=$(B0_OBJECTS)/b0_setup.spef \
+		   B0_OUTPUT=b0_slew_func.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_slew_func.spef && \
+		 $(B0_SLEW) RUN_LOG_NAME_STEM=b0_9_slew_shift B0_MODE=shift \
+		   B0_INPUT=$(B0_RESULTS)/b0_slew_func.odb B0_SPEF=$(B0_OBJECTS)/b0_slew_func.spef \
+		   B0_OUTPUT=b0_slew_shift.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_slew_shift.spef && \
+		 $(B0_SLEW) RUN_LOG_NAME_STEM=b0_10_slew_last B0_MODE=func B0_SLEW_LAST=1 \
+		   B0_INPUT=$(B0_RESULTS)/b0_slew_shift.odb B0_SPEF=$(B0_OBJECTS)/b0_slew_shift.spef \
+		   B0_OUTPUT=6_1_fill.odb B0_OUTPUT_SPEF=$(B0_OBJECTS)/b0_slew.spef && \
 		 cp $(B0_RESULTS)/b0_func.sdc $(B0_RESULTS)/6_1_fill.sdc && \
 		 cp $(B0_RESULTS)/b0_func.sdc $(B0_RESULTS)/6_final.sdc && \
 		 $(B0_ORFS) do-6_report"
 
-b0-gds: b0
-	$(STAGE) b0-gds "$(BUILD)/hash/b0" $(B0_RESULTS)/6_final.gds \
+b0-gds: b0_slew
+	$(STAGE) b0-gds "$(BUILD)/hash/b0_slew" $(B0_RESULTS)/6_final.gds \
 		"$(B0_ORFS) do-gds"
 
 # SIGN-OFF

@@ -28,7 +28,7 @@ B0_SLEW    = $(B0_ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0_slew.t
 # stage's command carries every setting of this file that it uses.
 B0_INPUTS = eco/b0.tcl eco/b0_procs.tcl eco/b0_post.tcl eco/b0_setup.tcl eco/b0_choose.tcl eco/b0_swap.tcl flow/sdc/douro_iommu_b0.sdc flow/sdc/douro_iommu.sdc $(BUILD)/hash/final
 
-.PHONY: b0 b0_slew b0-gds b0-signoff
+.PHONY: b0 b0_slew b0-gds b0-signoff test-b0-slew-stop
 
 b0: final
 	$(STAGE) b0 "$(B0_INPUTS)" $(B0_RESULTS)/b0_swapped.odb \
@@ -72,6 +72,21 @@ b0_slew: b0
 b0-gds: b0_slew
 	$(STAGE) b0-gds "$(BUILD)/hash/b0_slew" $(B0_RESULTS)/6_final.gds \
 		"$(B0_ORFS) do-gds"
+
+# The last slew session must stop on a transition limit that no repair can meet, with its error,
+# and write no result (tests/cases/b0_slew_unmet.sdc, on the swap step's result).
+B0_SLEW_TEST = $(BUILD)/b0_slew_test
+
+test-b0-slew-stop: b0
+	rm -rf $(B0_SLEW_TEST)
+	mkdir -p $(B0_SLEW_TEST)/results/asap7/douro_iommu/base
+	scripts/expect_fail.sh "B0: [0-9]+ pin and corner pairs over the slew limit after the last slew repair" \
+		$(ORFS_MAKE) WORK_HOME=$(B0_SLEW_TEST) B0_START=$(RESULTS)/6_final.odb \
+		B0_SDC=$(CURDIR)/tests/cases/b0_slew_unmet.sdc $(ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/b0_slew.tcl \
+		RUN_LOG_NAME_STEM=b0_slew_unmet B0_MODE=func B0_SLEW_LAST=1 \
+		B0_INPUT=$(B0_RESULTS)/b0_swapped.odb B0_SPEF=$(B0_OBJECTS)/b0_setup.spef \
+		B0_OUTPUT=6_1_fill.odb B0_OUTPUT_SPEF=$(B0_SLEW_TEST)/b0_slew.spef
+	test ! -e $(B0_SLEW_TEST)/results/asap7/douro_iommu/base/6_1_fill.odb
 
 # SIGN-OFF
 # The command with B0's configuration, then the project's scripts on B0's database and netlist with

@@ -1,19 +1,19 @@
 # B0 ECO, LAST SLEW REPAIR
-# Runs after the swap step, which is the last step of the ECO that changes cells for setup, on its
-# database and on the extracted wires that the swaps kept. Each earlier step repairs slew on
-# estimated wires for the nets it changes, and the router's wires can then put a load over the
-# limit: the swap choice can only swap threshold flavours, and in b0-09 it left two loads of one
-# buffer (wire52897, 36 um from its loads over 26 fF of wire) at 140.7 ps at SS. This step reads
-# the slew on the extracted wires at every corner of the ECO, in the mode that B0_MODE names. With
-# no load over the limit it changes nothing and passes its input on. Otherwise each slow net gets a
-# buffer halfway to its slow loads (split_slow_nets in eco/b0_procs.tcl) after repair_design has
-# resized or buffered the drivers, hold is repaired where a resized driver took it below zero, the
-# new and resized cells are legalized as in the rounds, and the nets it changed are routed with
-# every other wire kept and extracted again.
+# Runs after the swap step, the last step of the ECO that changes cells for setup, on its database
+# and on the extracted wires that the swaps kept. Each earlier step repairs slew on estimated wires
+# for the nets it changes, and the router's wires can then put a load over the limit, which the
+# swap choice, with threshold-flavour swaps alone, cannot always bring back under it. This step
+# reads the slew on the extracted wires at every corner of the ECO, in the mode that B0_MODE names.
+# With no pin over the limit it changes nothing and passes its input on. Otherwise repair_design
+# resizes or buffers the drivers by its own estimate, each net that the extracted wires still put
+# over 93.5 ps gets a buffer halfway to its slow loads (split_slow_nets in eco/b0_procs.tcl), hold
+# is repaired where it went below zero, the new and resized cells are legalized as in the rounds,
+# and the nets it changed are routed with every other wire kept and extracted again.
 #
 # The session that B0_SLEW_LAST names is the ECO's last: after its own repair it reads the slew in
-# func and then in shift mode at every corner, and a load over the limit in either stops the ECO
-# with an error, and its database is deleted, so that B0 writes no result with a slew violation.
+# func and then in shift mode at every corner, and a pin over the limit in either stops the ECO
+# with an error and deletes the session's database, so that B0 writes no result with a slew
+# violation. Otherwise it writes the record of the cells that differ from A0.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(B0_INPUT)
@@ -24,6 +24,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set mode $::env(B0_MODE)
 set last [expr {[info exists ::env(B0_SLEW_LAST)] && $::env(B0_SLEW_LAST) eq "1"}]
 puts "B0: last slew repair, $mode mode, on [file tail $::env(B0_INPUT)]"
+# The last session reads shift's constraints over func's (LAST CHECK below).
+if {$last && $mode ne "func"} { error "B0: the last slew session runs in func mode, not $mode" }
 
 set before [signal_net_pins]
 set masters [dict create]
@@ -155,7 +157,6 @@ if {$last} {
   set total [violation_count $found]
   # The shift constraints are read over the func ones: they define the clocks again and add the
   # case analysis of scan shift, which is what sets shift mode apart.
-  if {$mode ne "func"} { error "B0: the last slew session runs in func mode, not $mode" }
   set ::SIGNOFF_MODE shift
   set mode shift
   read_sdc $::env(B0_SDC)

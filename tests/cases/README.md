@@ -15,6 +15,7 @@ cells and hand-set parasitics of a few nets, not layouts or extractions of the d
 | `timing_targets_skewed.def` (written) | `checks/selftest.sh` | a small placement on which `checks/timing_targets.sh` must fail |
 | `checks/timing_targets_skewed.sdc` | `checks/selftest.sh` | its clock and port constraints |
 | `unmatched_port.sdc` | `make test-ci-checks` | a constraint that matches no port, which the CI checks must reject |
+| `b0_slew_unmet.sdc` | `make test-b0-slew-stop` | B0's constraints with a 5 ps transition limit on an input port, which no repair can meet; the B0 ECO's last slew session must stop with its error and write no result |
 | `clock_slew_long_net.def`, `.spef` (written) | `checks/selftest.sh` | a clock net across the 252 um placement to a flop, on which `checks/clock_slew.sh` must fail in both modes at every corner |
 | `clock_slew_short_nets.def`, `.spef` (written) | `checks/selftest.sh` | a small tree with short nets, on which it must pass, and fail when asked for a mode other than func and shift |
 | `clock_slew_unannotated.spef` (written) | `checks/selftest.sh` | parasitics that leave a clock net out, which it must reject |

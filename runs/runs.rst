@@ -380,3 +380,13 @@ tie cells; area is the standard-cell area after placement.
      - 0 router violations, DRC and LVS pass; 2 data pins over 110 ps
      - 2,842 added, 380 resized, 104 moved (3.22% of A0's 100,081 cells)
      - 13,608.4
+   * - b0-10
+     - eco/ of b40fc99 (last slew stage after the swap step, stopping on any pin over 110 ps) on full-15's A0
+     - ``make b0`` and ``make b0-signoff`` (B0 ECO 5,635 s, slew stage 1,129 s): every sign-off check passes (``electrical`` 13 of 13, worst data pin 104.2 ps at SS); ``record`` open on the touched share (3.33% against b0-08's 3.44%), then SIGNOFF PASS with ``--record`` (9cbaf69) and SIGNOFF PASS, 30 checks with ``record``, against the renewed figures (3c5415d); clock-network slew met (50.5 ps); scope misses the 8% hold-buffer share (8.139%)
+     - +12.0 (sign-off, func SS)
+     - 0.0
+     - +4.2 (sign-off, FF, 10 ps uncertainty)
+     - 0
+     - 0 router violations, DRC and LVS pass; 0 data pins over 110 ps
+     - 2,849 added, 380 resized, 104 moved (3.23% of A0's 100,081 cells)
+     - 13,609.2

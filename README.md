@@ -14,18 +14,18 @@ and B0, an ECO on A0's routed database for tighter hold and data slew.
 The picture is the routed A0 block of run full-15, with each clock net drawn
 as straight lines from its driver to its loads.
 
-**Neither revision is signed off.** On A0, sign-off gives SIGNOFF PASS, but
-`checks/timing_targets.sh` misses the targets that the table below marks
-missed. On B0, sign-off gives SIGNOFF FAIL: two data pins are over B0's
-110 ps at every corner in both modes (Known issues below), and `record`
-finds the ECO's touched share moved from its recorded figure (listed in
-`signoff/pending`); the same
-target script and `checks/b0_scope.sh` miss there too. Every pin of the
-clock network now meets the SDC's 60 ps on clock paths, in both modes and
-at every corner, on A0 and on B0 (56.9 and 50.5 ps at worst). Run full-15 (`make route`, then
-`make signoff` at commit 2c19dbb, from an empty build folder; B0 is b0-09,
-`eco/` of a37b532 on full-15's A0) is the current state, and no release has
-been marked from it. Version 1.0 was marked from commit 7a36180 (A0 from
+**Neither revision is signed off.** On A0 and on B0, sign-off gives
+SIGNOFF PASS, but `checks/timing_targets.sh` misses the targets that the
+table below marks missed, and on B0 `checks/b0_scope.sh` misses the
+hold-buffer share (both listed in `signoff/pending`). Every data pin meets
+B0's 110 ps (104.2 ps at worst) and every pin of the clock network meets the
+SDC's 60 ps on clock paths, in both modes and at every corner (A0 56.9 ps,
+B0 50.5 ps at worst). A0 is run full-15 (`make route`, then `make signoff`
+at commit 2c19dbb, from an empty build folder); B0 is b0-10 (`eco/` of
+b40fc99 on full-15's A0, `make b0-signoff`, with its sign-off record
+renewed by `signoff run --record`). Together they are the current state,
+and no release has been marked from them. Version 1.0 was marked from
+commit 7a36180 (A0 from
 flow 832e942, B0 from `eco/` of ade5d23). It was not signed off either.
 Sign-off passed on its A0, but `checks/timing_targets.sh` failed there
 (full-08, full-10), and B0 was open on data slew.
@@ -40,45 +40,51 @@ Sign-off passed on its A0, but `checks/timing_targets.sh` failed there
 - A0, full-15: `signoff run` gives **SIGNOFF PASS** (29 checks, `record`
   within its bounds) in `make signoff` at commit 2c19dbb. Setup is met with
   +12.8 ps and hold with +4.9 ps at the worst corners.
-- B0, b0-09: `signoff run` gives **SIGNOFF FAIL** (28 passed; `electrical`
-  and `record` failed) in the same command. Setup is met (+12.0 ps at SS,
-  func) and hold with 10 ps of uncertainty (+4.2 ps at FF). Its netlist
-  passes the scan shift simulation through all 16 chains.
+- B0, b0-10: after B0's swap step, a last slew stage (`eco/b0_slew.tcl`)
+  repairs, by buffers and resizing, any pin that the extracted wires put
+  over 110 ps. It routes the nets it changes, and it stops the ECO, with no
+  result written, while a pin is over in either mode. It split the one slow
+  net that the swap step left (two loads at 140.7 ps at SS). `signoff run`
+  gives **SIGNOFF PASS** (30 checks, `record` within its bounds) at
+  commit 3c5415d, after its record was renewed from this run. Setup is
+  met (+12.0 ps at SS, func) and hold with 10 ps of uncertainty (+4.2 ps
+  at FF). Its netlist passes the scan shift simulation through all 16
+  chains.
 
 ## Targets and measured figures
 
 A0 figures are from full-15's `make signoff` (flow 2c19dbb) and the own
-scripts in it; B0 figures from b0-09 (`eco/` of a37b532 on full-15's A0)
-in the same command. Sign-off's figures are in each run's `report.json`; the
-records are `runs/full-15.rst` and `runs/b0-09.rst`.
+scripts in it; B0 figures from b0-10's `make b0-signoff` (`eco/` of b40fc99
+on full-15's A0). Sign-off's figures are in each run's `report.json`; the
+records are `runs/full-15.rst` and `runs/b0-10.rst`.
 
 | Target | Limit (A0 / B0) | A0 | B0 | Run |
 |---|---|---|---|---|
-| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | sign-off `bench`, full-15 and b0-09 |
-| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | sign-off `bench`, full-15 and b0-09 |
-| Cells | about 50,000 (ceiling 100,000 at synthesis) | 73,309 at synthesis; 100,070 placed cells | 102,912 placed cells (2,842 added) | full-15, b0-09 |
-| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,425 um2) | unchanged (frozen check) | full-15, b0-09 |
-| Utilization | sized at 52% (own target 60%) | 62.0% routed (missed) | 62.7% (missed) | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own check |
-| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +12.8 ps, TT +121.2, FF +175.0; shift SS +431.2, TT +596.7, FF +691.2 | met: func SS +12.0 ps, TT +118.4, FF +175.8; shift SS +416.3, TT +591.8, FF +690.3 | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off `slack` |
-| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +20.1 / +10.2 / +4.9 ps, both modes | met: +21.2 / +10.9 / +4.2 ps, both modes | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off `slack` |
-| Data slew | 150 ps / 110 ps | met at every corner and mode (132.2 ps at SS) | **missed**: 2 pins over at every corner and mode, 140.7 ps at SS (Known issues) | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off `electrical` |
-| Clock slew, register clock pins at TT | 60 ps | met (48.8 ps) | met (49.1 ps), frozen tree | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off `clocks` |
-| Clock slew, every clock-network pin, func and shift, at SS, TT and FF | 60 ps | met: 55.8 / 54.7 / 56.9 ps, both modes | met: 50.5 / 49.1 / 50.5 ps, both modes, frozen tree | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), `checks/clock_slew.sh` |
-| Clock skew | 80 ps | 105.0 ps (missed; sign-off's own figure 68.8 ps) | 102.6 ps (missed), frozen tree | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own check with sign-off SS parasitics |
-| Insertion delay | 350 ps | 481.2 ps (missed) | 478.9 ps (missed) | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own check |
-| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 29.7, axi_ 39.4 (missed), cfg_ 11.5 ps; sign-off passes (35.4 ps) | own rp_ 28.5, axi_ 37.9 (missed), cfg_ 10.3 ps; sign-off passes (36.0 ps) | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own check, sign-off `clocks` |
-| Hold buffers | 6% / 8% of cell area | 8.0% (missed) | 8.1% (missed) | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own checks |
-| SLVT share | at most 32% of cells | 6.3% | 6.4% | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), own check |
-| Static IR drop | 2% per rail | 1.37% worst rail | 1.37% worst rail | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off `ir` |
-| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | 0; DRC pass; LVS pass | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off |
-| Equivalence | ECO result equals A0's netlist | `equiv` and `rtl` pass | `equiv` passes; `frozen` (clock tree, logic, ports, pins, outline) passes | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off |
-| Scan shift | every chain | 16 chains pass | 16 chains pass | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), `checks/scan_shift/run.sh` |
-| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), sign-off |
-| ECO touched cells | B0: at most 4% of A0's | | 3,222 of 100,081 (3.22%): 2,842 added, 380 resized, 104 moved, 0 removed | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), `checks/b0_scope.sh` |
-| ECO largest move | B0: 5 um | | 2.160 um | full-15 and b0-09 (flow 2c19dbb, `eco/` of a37b532), `checks/b0_scope.sh` |
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | FAIL: `electrical` (data slew) and `record` (touched share 3.32% against 3.44% recorded) | full-15, b0-09 (`make signoff`, 2c19dbb) |
-| Signed off | `SIGNOFF PASS` and every own check passes | no (own checks miss the targets marked missed) | no (sign-off fails; the own misses as A0's, and B0's hold-buffer share) | full-15, b0-09 |
-| Release bars | `signoff run --release` | not run for full-15 (pass in full-10) | not run for b0-09 | not run (full-10's pass was at flow 832e942) |
+| Hit latency | at most 8 cycles | 7 | 7 (same RTL) | sign-off `bench`, full-15 and b0-10 |
+| Walks in flight | `WALK_CONTEXTS` (6) | 6 | 6 (same RTL) | sign-off `bench`, full-15 and b0-10 |
+| Cells | about 50,000 (ceiling 100,000 at synthesis) | 73,309 at synthesis; 100,070 placed cells | 102,919 placed cells (2,849 added) | full-15, b0-10 |
+| Outline | frozen, 45,424 to 45,425 um2 | die 268.326 x 169.29 um (45,425 um2) | unchanged (frozen check) | full-15, b0-10 |
+| Utilization | sized at 52% (own target 60%) | 62.0% routed (missed) | 62.7% (missed) | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), own check |
+| Setup at 1.0 GHz | WNS 0 at SS | met: func SS +12.8 ps, TT +121.2, FF +175.0; shift SS +431.2, TT +596.7, FF +691.2 | met: func SS +12.0 ps, TT +118.4, FF +175.8; shift SS +416.3, TT +591.8, FF +690.3 | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), sign-off `slack` |
+| Hold, SS / TT / FF | 5 ps / 10 ps uncertainty | met: +20.1 / +10.2 / +4.9 ps, both modes | met: +21.2 / +10.9 / +4.2 ps, both modes | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), sign-off `slack` |
+| Data slew | 150 ps / 110 ps | met at every corner and mode (132.2 ps at SS) | met at every corner and mode (104.2 ps at SS) | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), sign-off `electrical` |
+| Clock slew, register clock pins at TT | 60 ps | met (48.8 ps) | met (49.1 ps), frozen tree | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), sign-off `clocks` |
+| Clock slew, every clock-network pin, func and shift, at SS, TT and FF | 60 ps | met: 55.8 / 54.7 / 56.9 ps, both modes | met: 50.5 / 49.1 / 50.5 ps, both modes, frozen tree | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), `checks/clock_slew.sh` |
+| Clock skew | 80 ps | 105.0 ps (missed; sign-off's own figure 68.8 ps) | 102.6 ps (missed), frozen tree | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), own check with sign-off SS parasitics |
+| Insertion delay | 350 ps | 481.2 ps (missed) | 478.9 ps (missed) | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), own check |
+| Port-register window | 25 ps own, 50 ps sign-off | own rp_ 29.7, axi_ 39.4 (missed), cfg_ 11.5 ps; sign-off passes (35.4 ps) | own rp_ 28.5, axi_ 37.9 (missed), cfg_ 10.3 ps; sign-off passes (36.0 ps) | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), own check, sign-off `clocks` |
+| Hold buffers | 6% / 8% of cell area | 8.0% (missed) | 8.1% (missed) | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), own checks |
+| SLVT share | at most 32% of cells | 6.3% | 6.4% | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), own check |
+| Static IR drop | 2% per rail | 1.37% worst rail | 1.37% worst rail | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), sign-off `ir` |
+| Router violations, DRC, LVS | none | 0; DRC pass; LVS pass | 0; DRC pass; LVS pass | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), sign-off |
+| Equivalence | ECO result equals A0's netlist | `equiv` and `rtl` pass | `equiv` passes; `frozen` (clock tree, logic, ports, pins, outline) passes | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), sign-off |
+| Scan shift | every chain | 16 chains pass | 16 chains pass | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), `checks/scan_shift/run.sh` |
+| Coverage, mutants | 90% lines and branches; mutant bars | pass | pass | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), sign-off |
+| ECO touched cells | B0: at most 4% of A0's | | 3,229 of 100,081 (3.23%): 2,849 added, 380 resized, 104 moved, 0 removed | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), `checks/b0_scope.sh` |
+| ECO largest move | B0: 5 um | | 2.160 um | full-15 and b0-10 (flow 2c19dbb, `eco/` of b40fc99), `checks/b0_scope.sh` |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | full-15 (`make signoff`, 2c19dbb), b0-10 (`signoff run` at 3c5415d, after `--record`) |
+| Signed off | `SIGNOFF PASS` and every own check passes | no (own checks miss the targets marked missed) | no (own checks: the misses as A0's, and B0's hold-buffer share) | full-15, b0-10 |
+| Release bars | `signoff run --release` | not run for full-15 (pass in full-10) | not run for b0-10 | not run (full-10's pass was at flow 832e942) |
 
 ## Tools
 
@@ -95,7 +101,8 @@ package, for `make model` only).
 |---|---|
 | `bash .ci/run` | the landing test: lock, design, bench, coverage and mutants, the flow through global placement with its checks, sign-off's early checks, and the project's own checks |
 | `make gds` | A0: synthesis, floorplan, placement, clock tree, global route with repair, detailed route, the ECO stage on the routed database, the hold stage after it (clock-slew rounds, then hold repair), the setup stage (threshold swaps), fill and GDS in `build/` |
-| `make b0-gds` | B0: the ECO of `eco/b0.tcl` on A0's final database, in `build/b0/` |
+| `make b0-gds` | B0: the ECO of `eco/b0.tcl` on A0's final database, its last slew stage (`eco/b0_slew.tcl`) and GDS, in `build/b0/` |
+| `make test-b0-slew-stop` | runs B0's last slew session with `tests/cases/b0_slew_unmet.sdc` on B0's swap result and expects it to stop with its error and write no database (needs B0 built; outside CI) |
 | `make signoff` | rebuilds A0 and B0 to GDS, runs `signoff run` on both configurations, then the project's own checks on both |
 | `make views`, `make views-b0` | the hand-off views of each revision in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make ci-place` | the flow through global placement with the setup, constraint, macro, supply and floorplan checks |
@@ -173,25 +180,12 @@ clock-network pins against the SDC's 60 ps on clock paths (run full-13's
 `electrical` passed with eleven clock-network pins over it at SS), so
 `checks/clock_slew.sh` reads those in the same six mode and corner pairs.
 
-- `douro_iommu_b0:electrical:slew/func/SS`,
-  `douro_iommu_b0:electrical:slew/func/TT`,
-  `douro_iommu_b0:electrical:slew/func/FF`,
-  `douro_iommu_b0:electrical:slew/shift/SS`,
-  `douro_iommu_b0:electrical:slew/shift/TT`,
-  `douro_iommu_b0:electrical:slew/shift/FF`: **missed** in b0-09
-  (`eco/` of a37b532 on full-15's A0). Two data pins are over B0's 110 ps
-  in every pair: `_112443_/A2` 140.7 / 125.5 / 118.7 ps at SS / TT / FF and
-  `_112445_/C` 140.6 / 125.5 / 118.7 ps, in both modes. Both are loads of
-  `wire52897`, a buffer that B0's func round added; B0's last slew step, in
-  the swap choice, may only swap threshold flavours, and changing that
-  buffer from L to SL left the two pins over (the step's own timing counted
-  2 slew violations after it). Sign-off shows this miss (SIGNOFF FAIL on
-  `electrical`); it is not on the pending list. b0-08, the same `eco/` on
-  full-13's A0, met data slew.
-- The clock-network part of the same items, on A0 and B0: met in full-15
-  and b0-09 in all six pairs (table above).
+- The clock-network part of these items, on A0 and B0: met in full-15
+  and b0-10 in all six pairs (table above).
 - `douro_iommu:electrical:slew/func/SS` to `slew/shift/FF`: data pins met
   in full-15 (132.2 ps at SS, 150 ps limit).
+- `douro_iommu_b0:electrical:slew/func/SS` to `slew/shift/FF`: data pins
+  met in b0-10 (104.2 ps at SS, 110 ps limit).
 
 ## Open items and known weaknesses
 
@@ -236,8 +230,8 @@ clock-network pins against the SDC's 60 ps on clock paths (run full-13's
   whose driver is already BUFx24) took 10 minutes and changed nothing.
   The rounds have no other change for such a pin, so it stays where the
   last change left it (56.9 ps at FF in full-15, under the 60 ps limit).
-- Far-placed ECO cells: 263 of b0-09's new cells stand more than 5 um from
-  where repair put them (174, 46, 35, 7 and 1 in its five placing steps;
+- Far-placed ECO cells: 265 of b0-10's new cells stand more than 5 um from
+  where repair put them (174, 46, 35, 7, 1 and 2 in its six placing steps;
   b0-07: 197, `runs/b0-07/placed_far.csv`), most of them moved out of a
   macro on purpose. A0's free area near every flop (`scripts/eco_room.tcl`)
   was measured on full-10's A0, not on full-15's.
@@ -257,8 +251,12 @@ clock-network pins against the SDC's 60 ps on clock paths (run full-13's
   session set-up of `eco/b0_post.tcl` (loading, the legalizer's set-up, the
   SDC and SPEF reads, the kept clock nets) and the opening of
   `eco/b0_choose.tcl` and `eco/b0_swap.tcl`; moving that into
-  `eco/b0_procs.tcl` reruns the whole B0 stage (91 minutes), which did not
-  fit after b0-06.
+  `eco/b0_procs.tcl` reruns the whole B0 stage (94 minutes in b0-10). B0's
+  last slew stage (`eco/b0_slew.tcl`) writes the ECO cell record with a
+  copy of the swap step's code, and repeats the post-route step's repair
+  and routing; `eco/b0_swap.tcl` and `eco/b0_procs.tcl` are also inputs of
+  A0's hold and setup stages, so joining them there reruns A0 from its
+  hold stage.
 - The bench's general epoch check accepts the current, previous or next
   epoch on every response, and its status-write order check counts each
   write in the epoch that its own response carries, so a write counted in
@@ -275,7 +273,8 @@ clock-network pins against the SDC's 60 ps on clock paths (run full-13's
   setup stage, took 5 h 3 min from an empty build folder to B0's last own
   check (`make route`, then `make signoff`, which was restarted once after
   the hold stage for the new setup stage), and about 8.5 hours on full-09's slower
-  one, where it could not end within a working session.
+  one, where it could not end within a working session. B0's last slew
+  stage, added since, took 19 minutes in b0-10.
 - 48 net names of A0's netlist, DEF and SPEF carry the path of the checkout
   that synthesised them (Yosys names the results of a function in
   `rtl/walker.v` after the file's path, `u_walker.entry_address$func$...`),

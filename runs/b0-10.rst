@@ -10,7 +10,7 @@ func mode. Each reads the slew on the extracted wires at both of the ECO's
 corners. It repairs only where a pin is over the limit, and routes the nets
 it changes with the other wires kept. The last session also reads shift mode
 and stops the ECO with an error, writing no result, while any pin is over.
-B0's steps before the swap stage are b0-09's.
+B0's steps before the new stage are b0-09's.
 
 The build folder held full-15's A0. Its stages were found unchanged (stage
 hashes). ``build/b0`` was removed, and ``make b0`` (04:33 to 06:07, 5,635 s,

@@ -57,6 +57,12 @@ The picture marks the 3,229 touched cells on B0's final placement (``make
 image IMAGE_STAGE=6_final IMAGE_RESULTS=build/b0/results/...
 IMAGE_HIGHLIGHT=.../b0_eco_cells.csv``).
 
+Not exercised in this run: the stage's hold repair (hold stayed +4.2 ps
+at FF, so it did not run), its router fallbacks, and a second repair in
+the shift or last session (neither found a pin over). A last session
+whose own routing leaves a pin over stops B0; there is no fourth
+session.
+
 Before the stage was built, its first version (bbdaccc) was run by hand
 outside the build on a copy of b0-09's swap result and its extracted wires.
 It gave the same first session (the same 7 cells, 0 pins over after

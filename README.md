@@ -181,11 +181,12 @@ clock-network pins against the SDC's 60 ps on clock paths (run full-13's
 `checks/clock_slew.sh` reads those in the same six mode and corner pairs.
 
 - The clock-network part of these items, on A0 and B0: met in full-15
-  and b0-10 in all six pairs (table above).
+  (flow 2c19dbb) and b0-10 (`eco/` of b40fc99) in all six pairs (table
+  above).
 - `douro_iommu:electrical:slew/func/SS` to `slew/shift/FF`: data pins met
   in full-15 (132.2 ps at SS, 150 ps limit).
 - `douro_iommu_b0:electrical:slew/func/SS` to `slew/shift/FF`: data pins
-  met in b0-10 (104.2 ps at SS, 110 ps limit).
+  met in b0-10 (`eco/` of b40fc99; 104.2 ps at SS, 110 ps limit).
 
 ## Open items and known weaknesses
 
@@ -230,8 +231,9 @@ clock-network pins against the SDC's 60 ps on clock paths (run full-13's
   whose driver is already BUFx24) took 10 minutes and changed nothing.
   The rounds have no other change for such a pin, so it stays where the
   last change left it (56.9 ps at FF in full-15, under the 60 ps limit).
-- Far-placed ECO cells: 265 of b0-10's new cells stand more than 5 um from
-  where repair put them (174, 46, 35, 7, 1 and 2 in its six placing steps;
+- Far-placed ECO cells: 265 of b0-10's new cells (`eco/` of b40fc99)
+  stand more than 5 um from where repair put them (174, 46, 35, 7, 1 and
+  2 in its six placing steps;
   b0-07: 197, `runs/b0-07/placed_far.csv`), most of them moved out of a
   macro on purpose. A0's free area near every flop (`scripts/eco_room.tcl`)
   was measured on full-10's A0, not on full-15's.
@@ -247,16 +249,20 @@ clock-network pins against the SDC's 60 ps on clock paths (run full-13's
   stage.
 - The A0 and B0 ECO scripts repeat some procedures (the slew-driver swap,
   the SPEF annotation, the swap loop); joining them changes A0's ECO inputs
-  and reruns that stage. B0's setup step (`eco/b0_setup.tcl`) repeats the
-  session set-up of `eco/b0_post.tcl` (loading, the legalizer's set-up, the
-  SDC and SPEF reads, the kept clock nets) and the opening of
-  `eco/b0_choose.tcl` and `eco/b0_swap.tcl`; moving that into
-  `eco/b0_procs.tcl` reruns the whole B0 stage (94 minutes in b0-10). B0's
-  last slew stage (`eco/b0_slew.tcl`) writes the ECO cell record with a
-  copy of the swap step's code, and repeats the post-route step's repair
-  and routing; `eco/b0_swap.tcl` and `eco/b0_procs.tcl` are also inputs of
-  A0's hold and setup stages, so joining them there reruns A0 from its
-  hold stage.
+  and reruns that stage. Every B0 session script opens with the same
+  set-up: loading, the legalizer's set-up, the SDC and SPEF reads and the
+  kept clock nets (`eco/b0_post.tcl`, `eco/b0_setup.tcl`,
+  `eco/b0_slew.tcl`, and the openings of `eco/b0.tcl`,
+  `eco/b0_choose.tcl` and `flow/eco_clock.tcl`). B0's last slew stage
+  (`eco/b0_slew.tcl`) also repeats the post-route step's repair and
+  routing, and writes the ECO cell record with a copy of the swap step's
+  code (`eco/b0_swap.tcl`). Joining these in `eco/b0_procs.tcl` or a file
+  of their own changes inputs of A0's hold stage (`eco/b0.tcl`,
+  `eco/b0_procs.tcl`, `flow/eco_clock.tcl`) or setup stage
+  (`eco/b0_choose.tcl`, `eco/b0_swap.tcl`), and so reruns A0 from that
+  stage, then all of B0 (94 minutes for the B0 stage in b0-10, `eco/` of
+  b40fc99) and both sign-offs, about three hours, which has not been
+  run; the copies stand until then.
 - The bench's general epoch check accepts the current, previous or next
   epoch on every response, and its status-write order check counts each
   write in the epoch that its own response carries, so a write counted in
@@ -274,7 +280,7 @@ clock-network pins against the SDC's 60 ps on clock paths (run full-13's
   check (`make route`, then `make signoff`, which was restarted once after
   the hold stage for the new setup stage), and about 8.5 hours on full-09's slower
   one, where it could not end within a working session. B0's last slew
-  stage, added since, took 19 minutes in b0-10.
+  stage, added since, took 19 minutes in b0-10 (`eco/` of b40fc99).
 - 48 net names of A0's netlist, DEF and SPEF carry the path of the checkout
   that synthesised them (Yosys names the results of a function in
   `rtl/walker.v` after the file's path, `u_walker.entry_address$func$...`),
